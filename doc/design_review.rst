@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed twice against the statement of work before design work,
+by reading it only. Each row gives the failing case that the review worked
+through, its severity, the fix now in the specification, and the test or run
+in this repository that covers it. Bench tests are named as the bench prints
+them (``+test=NAME``, and ``directed/CASE`` for the sub-tests of the directed
+run). The message and pipeline models are the two Murphi models that
+``make model`` runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Host and device heads carry line X in one cycle with no entry for X.
+       Each matches the other, both stall, and the next cycle is the same, so
+       both ports stop for good.
+     - high
+     - Priority alternates between the ports on a same-cycle tie. The winner
+       allocates and the loser matches the new entry next cycle.
+     - ``directed/same_line_tie``; pipeline model
+   * - R2
+     - Misses held their in-flight entry through refetch, back-invalidate and
+       clear. Hits in transit take about 16 of 32 entries at full rate, so at
+       a 40-cycle memory latency device lookups fall to about 440 per 1000
+       cycles, and one slice without credits stalls the device port.
+     - high
+     - A device lookup that opens a pending entry releases its in-flight
+       entry. The pending table owns open lines and parks later lookups to
+       them. Requests reach a slice through a per-slice queue with input
+       credits. The head-of-line limit is stated in the specification.
+     - ``+test=workload``, ``+test=hotslice``; pipeline model
+   * - R3
+     - A device write hits V, which the host holds. The entry was freed at
+       the result, the host acknowledged and re-read V and was granted, and
+       then the late clear invalidated V. The host holds V and the filter
+       does not. A host miss in the same set could also take V's way before
+       the acknowledgement.
+     - high
+     - The pending entry holds the back-invalidate until the acknowledgement
+       and the update, which finds the line by tag. A way held by an open
+       pending entry is never a victim, and later lookups to the line park.
+     - ``directed/bi_rerequest_same_set``; message model
+   * - R4
+     - Slice 0 evicts V while the other slices also spill. The device miss
+       on V took the spill write pointer before spill(V) reached the queue,
+       so its refetch went first and read 0. Separately, "refetches first"
+       chose a refetch that had to wait for a spill, so neither went.
+     - high
+     - Each slice sends spills, clears and refetches on one ordered channel.
+       A refetch takes the pointer when it enters its queue. The arbiter
+       sends the head refetch once it may go, else the head spill.
+     - ``directed/spill_refetch_race``; message model
+   * - R5
+     - The latency table left out the macro's own sampling edge. Counted by
+       edges it came to 11 with no spare.
+     - medium
+     - The macro address is driven from the slice input register through
+       the scheduler and the BIST mux. The path is 10 edges with one spare.
+     - ``FIGURE host_hit_cycles`` of ``+test=workload``; placed timing of the
+       slice
+   * - R6
+     - The host holds X, tracked with metadata 0. A core reset, or BIST,
+       clears the tags. A device write to X then misses, reads 0 and
+       completes while the host holds X.
+     - high
+     - Reset and BIST set ``tracking_lost``. While it is set, every device
+       miss is back-invalidated. BIST start is refused unless every table and
+       queue is empty.
+     - ``+test=reset_core``; ``directed/bist_refused``
+   * - R7
+     - The host holds credits when ``rst_n`` asserts and sends into the
+       input stage in reset, which drops them. A metadata read from before
+       the reset returns after it and matches a new refetch.
+     - high
+     - The three neighbours share the core reset and drop credits, transfers
+       and outstanding reads with it. The filter returns no credit until its
+       initialization ends. This is a neighbour rule in the interface.
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - R8
+     - Way 5 holds A, owned by the host, and two bits flip. A device access
+       to B in that set back-invalidates B and clears the way, so A is
+       neither tracked nor spilled. Corrected errors waited for the next
+       write and could pile up.
+     - high
+     - An uncorrectable way is rewritten as poisoned, is never a victim, and
+       every device access to its set is back-invalidated until software
+       clears it. Corrected words are written back at once.
+     - ``+test=ecc``
+   * - R9
+     - With no stated workload, a 5% back-invalidate rate caps host lookups
+       at 950 per 1000 cycles, and a busy miss mix caps both ports near 909.
+     - medium
+     - The specification states the workload, with back-invalidates under
+       0.5% of cycles, metadata requests under 0.8 a cycle and a stated
+       memory latency, and the run prints the mix.
+     - ``+test=workload``
+   * - R10
+     - With one feed point per bump 50 um apart, the drop from the macros
+       alone reaches about 2%, the whole top share.
+     - medium
+     - Feed points are spread over each bump's pad on M9. The 3% is split
+       2.5% to the top and 0.5% to each slice, to be revisited after the
+       first power run.
+     - sign-off ``ir`` at both levels (not run yet)
+   * - R11
+     - A back-invalidate of X is outstanding and the host sends a request
+       for X, then acknowledges only after that request completes. Each waits
+       for the other.
+     - high
+     - The host acknowledges a back-invalidate without waiting for any
+       response of its own. This is a neighbour rule in the interface.
+     - ``directed/request_under_bi``; message model
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The host is granted X exclusive and its response waits on a low
+       ``host_rsp_ready``. The in-flight entry was already free, so a device
+       write to X hits, its back-invalidate leaves first and is acknowledged,
+       and the device proceeds. The grant then arrives and the host uses X
+       untracked.
+     - high
+     - A host request holds its in-flight entry until its response
+       transfers. The host applies a response that it has taken before a
+       back-invalidate that it takes later (neighbour rule).
+     - ``directed/grant_before_bi``; message model
+   * - S2
+     - A device write misses X and reads 0. Its response waits on a low
+       ``dev_rsp_ready`` after the pending entry has ended, the host is
+       granted X and caches old data, and the device then writes X.
+     - high
+     - A device lookup holds its line, in its in-flight entry or its pending
+       entry, until its response transfers. Memory orders that device access
+       before a host access granted afterwards (neighbour rule).
+     - ``directed/dev_rsp_before_grant``; message model
+   * - S3
+     - The host holds credits when BIST starts and sends a request during
+       BIST. Resetting the port buffers after BIST loses it, and issuing
+       credits afresh overflows the buffer.
+     - high
+     - BIST resets neither the port buffers nor the credit counts. Requests
+       that arrive during BIST wait, with ``dev_req_ready`` low, and are
+       served once initialization ends.
+     - ``+test=bist`` (request sent on a held credit during BIST)
+   * - S4
+     - ``presetn`` falls near a ``clk`` edge while an APB write crosses into
+       the core. The crossing's core half had synchronous-reset flops fed by
+       an asynchronously asserted reset, so some flops took the reset and
+       others did not, and the core could act on a half-cleared request.
+     - high
+     - Each reset is synchronized on assertion as well as release in every
+       domain that it reaches. The core half is reset before the ``pclk``
+       half's handshake signals change, and the minimum reset length covers
+       both synchronizers.
+     - ``+test=reset_apb`` (reset swept over each cycle of a crossing
+       transfer); sign-off ``crossings``. Zero-delay simulation does not show
+       metastability, so the structure is what the crossing check holds.
+   * - S5
+     - Every device lookup costs a back-invalidate or a refetch. At 990
+       device lookups in 1000 cycles, with back-invalidates under 5 and
+       metadata requests under 800, the workload cannot be met.
+     - high
+     - A device read that hits a shared line, or whose refetched state is
+       shared, ends without a back-invalidate (``DoneShared``). The device
+       request carries its access type.
+     - ``directed/dev_read_shared_hit``; ``+test=workload``
+   * - S6
+     - Every lookup held a pending credit from the router to its result. With
+       14 of 16 entries open, a slice takes at most a third of a lookup a
+       cycle, and none with 16 open, so the ports stall for every slice.
+     - high
+     - The router sends with the slice's input credits. A lookup takes a
+       pending entry only when it must wait, and one that finds the table
+       full waits in the slice's retry buffer.
+     - ``directed/hits_with_full_pending``; ``+test=hotslice``
