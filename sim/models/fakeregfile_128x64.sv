@@ -1,0 +1,57 @@
+// Simulation model of the fakeregfile_128x64 register file with one read and one write port.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:127];
+  logic [63:0] stuck;
+
+  // TEST FAULT
+  // With +bist_fault=NAME, an instance whose path ends in NAME reads bit 5
+  // as 1, so a memory test must fail on this macro alone. The names live at
+  // module scope because %m inside a block with declarations adds the
+  // block's own name.
+  string name;
+  string path;
+
+  initial begin
+    stuck = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("bist_fault=%s", name)) begin
+      if (name.len() > 0 && name.len() <= path.len()) begin
+        if (path.substr(path.len() - name.len(), path.len() - 1) == name) begin
+          stuck[5] = 1'b1;
+          $display("%m: bit 5 stuck at 1 on every read");
+        end
+      end
+    end
+  end
+
+  // READ PORT
+  // Reads sample the array before a write in the same cycle lands.
+  always_ff @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      rdata_out <= mem[raddr_in] | stuck;
+    end else if (ren_in !== 1'b0) begin
+      rdata_out <= 'x;
+    end
+  end
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end else if (wen_in !== 1'b0) begin
+      mem[waddr_in] <= 'x;
+    end
+  end
+
+endmodule
