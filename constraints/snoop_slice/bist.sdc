@@ -1,0 +1,12 @@
+set clk_period 1111
+source [file join [file dirname [info script]] clocks.sdc]
+
+# TEST CONTROL
+# The march runs at speed with the functional ports live and the BIST muxes
+# switching, so nothing is cut and only the scan controls are held.
+# BIST is no scan test: the reset bypass is off.
+set_case_analysis 0 [get_ports test_mode]
+# BIST is no scan test: every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]

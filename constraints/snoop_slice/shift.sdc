@@ -1,0 +1,11 @@
+# The tester shifts at 10 ns.
+set clk_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# TEST CONTROL
+# Scan shift: the reset comes straight from the tester.
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]
