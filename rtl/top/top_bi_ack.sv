@@ -1,0 +1,93 @@
+// Back-invalidate acknowledgements: checked against the open back-invalidates and sent to their slice.
+module top_bi_ack #(
+  parameter int PENDING_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CAPTURED HOST WORD
+  input  logic         port_valid,
+  input  logic [63:0]  port_data,
+
+  // BACK-INVALIDATE TAKEN BY THE HOST, FROM A FLOP
+  input  logic         sent,
+  input  logic [6:0]   sent_id,
+
+  // SLICE ACKNOWLEDGE PORTS, PACKED BY SLICE
+  output logic [3:0]   ack_valid,
+  output logic [19:0]  ack_entry,
+  output logic [127:0] ack_line,
+
+  output logic         proto_err
+);
+
+  // OPEN BACK-INVALIDATES
+  logic [PENDING_DEPTH-1:0] open_bi [4];
+
+  // CHECK
+  logic       is_ack;
+  logic [1:0] ack_slice;
+  logic [4:0] ack_id_entry;
+  logic       listed;
+  logic       well_formed;
+  logic       good;
+
+  assign is_ack       = port_valid && (port_data[63:62] == 2'd3);
+  assign ack_slice    = port_data[52:51];
+  assign ack_id_entry = port_data[50:46];
+  assign well_formed  = (port_data[61:53] == 9'd0) && (port_data[45:34] == 12'd0)
+                        && (port_data[1:0] == ack_slice);
+
+  always_comb begin
+    listed = 1'b0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (ack_id_entry == 5'(e)) begin
+        listed = open_bi[ack_slice][e];
+      end
+    end
+  end
+
+  assign good = is_ack && well_formed && listed;
+
+  // OPEN BITS
+  // The send is registered once at the port, so the bit is set at the edge
+  // before the earliest acknowledgement reaches the check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        open_bi[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int e = 0; e < PENDING_DEPTH; e++) begin
+          if (good && ack_slice == 2'(s) && ack_id_entry == 5'(e)) begin
+            open_bi[s][e] <= 1'b0;
+          end else if (sent && sent_id == {2'(s), 5'(e)}) begin
+            open_bi[s][e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // SLICE PORTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid <= '0;
+      proto_err <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        ack_valid[s] <= good && (ack_slice == 2'(s));
+      end
+      proto_err <= is_ack && !good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      ack_entry[5*s +: 5]  <= ack_id_entry;
+      ack_line[32*s +: 32] <= port_data[33:2];
+    end
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// Small FIFO that takes a slice output under a registered ready.
+module top_rx_fifo #(
+  parameter int W     = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,      // memory test done: pointers back to zero
+  input  logic         in_valid,
+  input  logic [W-1:0] in_data,
+  output logic         in_ready,
+  output logic         out_valid,
+  output logic [W-1:0] out_data,
+  input  logic         out_pop
+);
+
+  localparam int PW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [W-1:0]  slot [DEPTH];
+  logic [PW-1:0] write_ptr;
+  logic [PW-1:0] read_ptr;
+  logic [CW-1:0] count;
+  logic [CW-1:0] count_next;
+  logic          push;
+  logic          pop;
+
+  assign push      = in_valid && in_ready;
+  assign pop       = out_pop && out_valid;
+  assign out_valid = (count != '0);
+
+  if (DEPTH == 1) begin : g_single
+    assign out_data = slot[0];
+  end else begin : g_multi
+    assign out_data = slot[read_ptr];
+  end
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // POINTERS
+  // Ready is taken from the next count, so a transfer always finds a free
+  // slot even when nothing leaves in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+      in_ready  <= 1'b0;
+    end else begin
+      count    <= count_next;
+      in_ready <= (count_next < CW'(DEPTH));
+      if (push) begin
+        write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+    end
+  end
+
+  // STORAGE
+  // The slot under the write pointer is free whenever ready is high.
+  if (DEPTH == 1) begin : g_single_write
+    always_ff @(posedge clk) begin
+      if (in_ready) begin
+        slot[0] <= in_data;
+      end
+    end
+  end else begin : g_multi_write
+    always_ff @(posedge clk) begin
+      if (in_ready) begin
+        slot[write_ptr] <= in_data;
+      end
+    end
+  end
+
+endmodule
