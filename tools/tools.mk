@@ -1,0 +1,12 @@
+# TOOLS
+# The flow names only the variables below; the tools behind them are set here.
+export SYNTH_THREADS := 4
+export PNR_THREADS := 4
+
+SYNTH_SCRIPTS := tools/synth.tcl
+SYNTHESIZE := gatesyn tools/synth.tcl
+LAYOUT := laypnr -exit -no_init
+
+# The netlist of global placement, scan chains and port buffers included, against the RTL.
+EQUIVALENCE_SCRIPTS := tools/equivalence.sh tools/drop_port.py
+EQUIVALENCE := tools/equivalence.sh
