@@ -3,8 +3,8 @@ set clk_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
 
 # TEST CONTROL
-# Scan shift: the reset comes straight from the tester.
-set_case_analysis 1 [get_ports test_mode]
+# The slice reads no test_mode, because its reset arrives synchronized and the
+# top holds the bypass.
 # Scan shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -1,0 +1,93 @@
+include = "signoff/snoop_filter.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/snoop_filter/1_synth.v"
+def = "build/snoop_filter/6_final.def"
+gds = "build/snoop_filter/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/snoop_filter/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/snoop_filter/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snoop_filter/shift.sdc"]
+
+# MACROS
+# The kit's fakeram7_64x28 ships no model, its fakeram model ORs writes and
+# its register-file models have other ports, so every memory runs on our own.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/models/fakeram7_64x28.sv"]
+
+# The hardened slice, four times.
+[[macro]]
+name = "snoop_slice"
+lef = "build/snoop_slice/views/abstract.lef"
+gds = "build/snoop_slice/6_final.gds"
+lib = { slow = "build/snoop_slice/views/slow.lib", typical = "build/snoop_slice/views/typical.lib", fast = "build/snoop_slice/views/fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow replaces the flops and stitches the top's twelve chains after the floorplan; the RTL ties their scan_out bits low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift test_mode routes both raw resets past their synchronizers, and the tester moves them away from the clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset is taken into every domain that it reaches by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_req", "cross_ack"]
+reason = "request and acknowledge levels of the APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_addr", "cross_write", "cross_wdata", "cross_rdata", "cross_err"]
+reason = "held words of the APB handshake, stable while the other side samples them under the synchronized request or acknowledge"
+
+# BUDGETS
+# The scan ports are ours to set: a fifth of the clk period for the tester.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[timing]
+max_delay_ns = 5.0
+
+# POWER
+[power]
+workload = "test=workload"
