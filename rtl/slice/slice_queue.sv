@@ -1,0 +1,95 @@
+// First-in first-out queue whose oldest entry sits in a register of its own.
+module slice_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int CW    = $clog2(DEPTH + 1)
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [CW-1:0]    count
+);
+
+  // The head register drives the consumer straight from a flop. The body
+  // holds the younger entries in a ring of DEPTH-1 words.
+  localparam int BODY = DEPTH - 1;
+  localparam int PW   = (BODY > 1) ? $clog2(BODY) : 1;
+
+  logic [WIDTH-1:0] body [BODY];
+  logic [PW-1:0]    read_ptr;
+  logic [PW-1:0]    write_ptr;
+  logic [CW-1:0]    body_count;
+
+  logic [WIDTH-1:0] body_head;
+  logic body_empty;
+  logic head_from_push;
+  logic head_from_body;
+  logic body_push;
+
+  assign body_empty     = (body_count == '0);
+  assign head_from_push = push && body_empty && (!head_valid || pop);
+  assign head_from_body = pop && !body_empty;
+  assign body_push      = push && !head_from_push;
+
+  // HEAD
+  always_comb begin
+    body_head = '0;
+    for (int i = 0; i < BODY; i++) begin
+      if (read_ptr == PW'(i)) begin
+        body_head = body[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_from_push || head_from_body) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_body) begin
+      head_data <= body_head;
+    end else if (head_from_push) begin
+      head_data <= push_data;
+    end
+  end
+
+  // BODY
+  always_ff @(posedge clk) begin
+    if (body_push) begin
+      body[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr   <= '0;
+      write_ptr  <= '0;
+      body_count <= '0;
+    end else begin
+      if (body_push) begin
+        write_ptr <= (write_ptr == PW'(BODY - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (head_from_body) begin
+        read_ptr <= (read_ptr == PW'(BODY - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      if (body_push && !head_from_body) begin
+        body_count <= body_count + 1'b1;
+      end else if (head_from_body && !body_push) begin
+        body_count <= body_count - 1'b1;
+      end
+    end
+  end
+
+  assign count = body_count + CW'(head_valid);
+
+endmodule
