@@ -1,0 +1,1 @@
+set row_halo 0
