@@ -139,16 +139,14 @@ module slice_decide (
     bi_way       = hit ? hit_way : 3'd0;
     bi_protect   = hit;
 
-    // A touch that leaves the tree as it was is not written back, which
-    // keeps the PLRU macro free for the next host lookup.
     if (host_read && !park) begin
       if (hit) begin
         target_en = (prior != grant_state);
-        touch_en  = (touched_tree != tree);
+        touch_en  = 1'b1;
       end else if (victim_ok) begin
         target_en  = 1'b1;
         target_way = victim_way;
-        touch_en   = (touched_tree != tree);
+        touch_en   = 1'b1;
         touch_way  = victim_way;
         spill      = tracked[victim_way];
       end else begin

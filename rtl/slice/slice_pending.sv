@@ -14,7 +14,6 @@ module slice_pending #(
   output logic             free_valid,
   output logic [4:0]       free_index,
   output logic [DEPTH-1:0] free_now,
-  output logic [DEPTH-1:0] free_dv,
   output logic             all_free,
 
   // PASS CANDIDATE
@@ -182,8 +181,7 @@ module slice_pending #(
     for (int i = 0; i < DEPTH; i++) begin
       pass_select[i]  = write_valid && !write_new && (write_entry == 5'(i));
       alloc_select[i] = write_valid && write_new && (free_index == 5'(i));
-      free_dv[i]      = dv_ok && dv_select[i];
-      free_now[i]     = free_dv[i] || (pass_select[i] && (write_state == FREE));
+      free_now[i]     = (dv_ok && dv_select[i]) || (pass_select[i] && (write_state == FREE));
     end
   end
 
@@ -201,45 +199,73 @@ module slice_pending #(
     end
   end
 
-  // SEND CHOICE
-  logic [DEPTH-1:0] bi_waiting;
-  logic [DEPTH-1:0] dr_waiting;
+  // A lookup that parks behind an entry ending in this same cycle is
+  // replayed at once instead.
+  logic behind_ends;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      bi_waiting[i] = (state[i] == BI) && send[i];
-      dr_waiting[i] = (state[i] == DELIVER) && send[i];
+    behind_ends = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if ((write_wait == 5'(k)) && free_now[k]) begin
+        behind_ends = 1'b1;
+      end
     end
   end
 
-  assign bi_ready_valid = |bi_waiting;
-  assign bi_ready_entry = lowest(bi_waiting);
-  assign dr_ready_valid = |dr_waiting;
-  assign dr_ready_entry = lowest(dr_waiting);
+  // SEND CHOICE
+  // The lowest entry with a back-invalidate or a device result to send is
+  // picked one cycle ahead. The entry taken in this cycle is left out, since
+  // its send flag clears only at this edge.
+  logic [DEPTH-1:0] bi_waiting;
+  logic [DEPTH-1:0] dr_waiting;
+  logic [4:0]       bi_pick;
+  logic [4:0]       dr_pick;
 
   always_comb begin
-    bi_ready_reason = '0;
-    bi_ready_held   = '0;
-    bi_ready_way    = '0;
-    bi_ready_op     = '0;
-    bi_ready_tag    = '0;
-    bi_ready_line   = '0;
-    dr_ready_code   = '0;
-    dr_ready_tag    = '0;
-    dr_ready_ifid   = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (bi_ready_entry == 5'(i)) begin
-        bi_ready_reason = reason[i];
-        bi_ready_held   = held[i];
-        bi_ready_way    = way[i];
-        bi_ready_op     = op[i][1:0];
-        bi_ready_tag    = tag[i][13:0];
-        bi_ready_line   = line[i];
+      bi_waiting[i] = (state[i] == BI) && send[i] && !(bi_take && (bi_ready_entry == 5'(i)));
+      dr_waiting[i] = (state[i] == DELIVER) && send[i] && !(dr_take && (dr_ready_entry == 5'(i)));
+    end
+  end
+
+  assign bi_pick = lowest(bi_waiting);
+  assign dr_pick = lowest(dr_waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bi_ready_valid <= 1'b0;
+      dr_ready_valid <= 1'b0;
+    end else begin
+      bi_ready_valid <= |bi_waiting;
+      dr_ready_valid <= |dr_waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bi_ready_entry  <= bi_pick;
+    dr_ready_entry  <= dr_pick;
+    bi_ready_reason <= '0;
+    bi_ready_held   <= '0;
+    bi_ready_way    <= '0;
+    bi_ready_op     <= '0;
+    bi_ready_tag    <= '0;
+    bi_ready_line   <= '0;
+    dr_ready_code   <= '0;
+    dr_ready_tag    <= '0;
+    dr_ready_ifid   <= '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (bi_pick == 5'(i)) begin
+        bi_ready_reason <= reason[i];
+        bi_ready_held   <= held[i];
+        bi_ready_way    <= way[i];
+        bi_ready_op     <= op[i][1:0];
+        bi_ready_tag    <= tag[i][13:0];
+        bi_ready_line   <= line[i];
       end
-      if (dr_ready_entry == 5'(i)) begin
-        dr_ready_code = code[i];
-        dr_ready_tag  = tag[i][13:0];
-        dr_ready_ifid = ifid[i];
+      if (dr_pick == 5'(i)) begin
+        dr_ready_code <= code[i];
+        dr_ready_tag  <= tag[i][13:0];
+        dr_ready_ifid <= ifid[i];
       end
     end
   end
@@ -254,7 +280,12 @@ module slice_pending #(
         hold[i]     <= 1'b0;
         follower[i] <= 1'b0;
       end else begin
-        if (alloc_select[i] || pass_select[i]) begin
+        if (alloc_select[i] && (write_state == PARKED) && behind_ends) begin
+          state[i]    <= REPLAY;
+          send[i]     <= 1'b0;
+          hold[i]     <= 1'b0;
+          inflight[i] <= 1'b0;
+        end else if (alloc_select[i] || pass_select[i]) begin
           state[i]    <= write_state;
           send[i]     <= write_send;
           hold[i]     <= write_hold && !wake;
@@ -286,7 +317,7 @@ module slice_pending #(
         end
         if (alloc_select[i]) begin
           follower[i] <= 1'b0;
-        end else if (write_valid && write_new && (write_state == PARKED) && (write_wait == 5'(i))) begin
+        end else if (write_valid && write_new && (write_state == PARKED) && !behind_ends && (write_wait == 5'(i))) begin
           follower[i] <= 1'b1;
         end
       end
@@ -350,16 +381,18 @@ module slice_pending #(
   end
 
   // PASS CANDIDATE
-  // An update pass goes before a replay. The entry issued now is left out,
-  // because its in-flight mark is set only at this edge.
+  // An update pass goes before a replay. The entry offered now is left out of
+  // the next offer, issued or not, because an issued one is marked in flight
+  // only at this edge. Leaving it out either way keeps the scheduler's
+  // decision off this path, at the cost of a cycle for an entry that waits.
   logic [DEPTH-1:0] update_mask;
   logic [DEPTH-1:0] replay_mask;
   logic [4:0]       pick;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      update_mask[i] = (state[i] == UPDATE) && !inflight[i] && !(issue_valid && (issue_entry == 5'(i)));
-      replay_mask[i] = (state[i] == REPLAY) && !inflight[i] && !hold[i] && !(issue_valid && (issue_entry == 5'(i)));
+      update_mask[i] = (state[i] == UPDATE) && !inflight[i] && !(cand_valid && (cand_entry == 5'(i)));
+      replay_mask[i] = (state[i] == REPLAY) && !inflight[i] && !hold[i] && !(cand_valid && (cand_entry == 5'(i)));
     end
   end
 

@@ -36,7 +36,6 @@ module slice_pipe #(
   input  logic [DEPTH-1:0] query_match,
   input  logic [7:0]       query_protect,
   input  logic [DEPTH-1:0] free_now,
-  input  logic [DEPTH-1:0] free_dv,
   input  logic             free_valid,
   input  logic [4:0]       free_index,
   output logic             pend_write,
@@ -293,6 +292,7 @@ module slice_pipe #(
   logic [7:0]   zero_ways4;
   logic         touch_en4;
   logic [6:0]   touched_tree4;
+  logic [6:0]   tree4;
   logic         spill4;
   logic [1:0]   spill_state4;
   logic [23:0]  spill_tag4;
@@ -321,6 +321,7 @@ module slice_pipe #(
     zero_ways4    <= zero_ways;
     touch_en4     <= touch_en;
     touched_tree4 <= touched_tree;
+    tree4         <= tree3;
     spill4        <= spill;
     spill_state4  <= spill_state;
     spill_tag4    <= spill_tag;
@@ -335,9 +336,8 @@ module slice_pipe #(
   end
 
   // RESULT STAGE
-  // Only ends that come from the top can empty the matched entry here,
-  // because this stage itself frees nothing while it allocates.
-  logic [DEPTH-1:0] match_live;
+  // An entry that ends in this very cycle is caught by the pending table,
+  // which then replays the new entry instead of parking it.
   logic             park_live;
   logic [4:0]       park_behind;
   logic             host4;
@@ -356,9 +356,8 @@ module slice_pipe #(
     return found;
   endfunction
 
-  assign match_live  = match4 & ~free_dv;
-  assign park_live   = |match_live;
-  assign park_behind = lowest(match_live);
+  assign park_live   = |match4;
+  assign park_behind = lowest(match4);
   assign host4       = v4 && (s4.lookup || s4.replay) && !s4.op[2];
   assign needs_entry = v4 && s4.lookup && (park4 || dev_refetch4 || dev_bi4);
   assign allocate    = needs_entry && free_valid;
@@ -472,7 +471,9 @@ module slice_pipe #(
     plru_data[7*s4.line[1:0] +: 7] = touched_tree4;
   end
 
-  assign plru_write   = v4 && touch_en4;
+  // A touch that leaves the tree as it was is not written back, which
+  // keeps the PLRU macro free for the next host lookup.
+  assign plru_write   = v4 && touch_en4 && (touched_tree4 != tree4);
   assign plru_address = s4.line[7:2];
 
   // REGISTERED PULSES

@@ -23,19 +23,22 @@ module slice_queue #(
   logic [PW-1:0]    read_ptr;
   logic [PW-1:0]    write_ptr;
   logic [CW-1:0]    body_count;
-
   logic [WIDTH-1:0] body_head;
-  logic body_empty;
-  logic head_from_push;
-  logic head_from_body;
-  logic body_push;
+  logic             body_empty;
+  logic             body_full;
+  logic             take;
+  logic             body_push;
+  logic             body_pop;
 
-  assign body_empty     = (body_count == '0);
-  assign head_from_push = push && body_empty && (!head_valid || pop);
-  assign head_from_body = pop && !body_empty;
-  assign body_push      = push && !head_from_push;
+  assign body_empty = (body_count == '0);
+  assign body_full  = (body_count == CW'(BODY));
+  assign take       = pop || !head_valid;
+  assign body_push  = push && !(take && body_empty);
+  assign body_pop   = pop && !body_empty;
 
   // HEAD
+  // The push and pop inputs only steer the valid flag and one mux level, so
+  // both may arrive late in the cycle.
   always_comb begin
     body_head = '0;
     for (int i = 0; i < BODY; i++) begin
@@ -48,25 +51,25 @@ module slice_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (head_from_push || head_from_body) begin
-      head_valid <= 1'b1;
-    end else if (pop) begin
-      head_valid <= 1'b0;
+    end else if (take) begin
+      head_valid <= push || !body_empty;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_body) begin
-      head_data <= body_head;
-    end else if (head_from_push) begin
-      head_data <= push_data;
+    if (take) begin
+      head_data <= body_empty ? push_data : body_head;
     end
   end
 
   // BODY
+  // The free word at the write pointer is loaded every cycle and only the
+  // pointer move depends on the push.
   always_ff @(posedge clk) begin
-    if (body_push) begin
-      body[write_ptr] <= push_data;
+    for (int i = 0; i < BODY; i++) begin
+      if (!body_full && (write_ptr == PW'(i))) begin
+        body[i] <= push_data;
+      end
     end
   end
 
@@ -79,12 +82,12 @@ module slice_queue #(
       if (body_push) begin
         write_ptr <= (write_ptr == PW'(BODY - 1)) ? '0 : write_ptr + 1'b1;
       end
-      if (head_from_body) begin
+      if (body_pop) begin
         read_ptr <= (read_ptr == PW'(BODY - 1)) ? '0 : read_ptr + 1'b1;
       end
-      if (body_push && !head_from_body) begin
+      if (body_push && !body_pop) begin
         body_count <= body_count + 1'b1;
-      end else if (head_from_body && !body_push) begin
+      end else if (body_pop && !body_push) begin
         body_count <= body_count - 1'b1;
       end
     end

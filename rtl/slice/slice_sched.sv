@@ -155,6 +155,7 @@ module slice_sched #(
   logic retry_host;
   logic iq_host;
   logic pc_open;
+  logic pc_taken;
   logic cand_go;
   logic retry_go;
   logic pc_go;
@@ -163,7 +164,7 @@ module slice_sched #(
   assign cand_host  = !cand_update && !cand_op[2];
   assign retry_host = !retry_op[2];
   assign iq_host    = !iq_op[2];
-  assign pc_open    = pc_valid && !pc_ready;
+  assign pc_open    = pc_valid && !pc_taken;
 
   assign cand_go  = !blocked(cand_line[7:0], cand_host, stage_valid, stage_set, stage_host)
                  && room_mq
@@ -198,11 +199,21 @@ module slice_sched #(
   assign pend_issue = open && pick_cand && cand_go;
   assign issue      = iq_pop || retry_pop || pend_issue || (open && pick_pc && pc_go);
 
+  // The request arrives through a register, so it is still seen for two
+  // cycles after the ready pulse. It is taken once and then ignored until it
+  // drops.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc_ready <= 1'b0;
+      pc_taken <= 1'b0;
     end else begin
       pc_ready <= open && pick_pc && pc_go;
+      if (open && pick_pc && pc_go) begin
+        pc_taken <= 1'b1;
+      end else if (!pc_valid) begin
+        pc_taken <= 1'b0;
+      end
     end
   end
 

@@ -110,6 +110,61 @@ module snoop_slice #(
   // SCAN
   assign scan_out = '0;
 
+  // EVENT AND CONTROL INPUTS
+  // These are registered at the pins, so the top's share of the period ends
+  // here and never reaches the pending table, the scheduler or the
+  // write-back registers.
+  logic        ack_valid_q;
+  logic [4:0]  ack_entry_q;
+  logic [31:0] ack_line_q;
+  logic        mr_valid_q;
+  logic [4:0]  mr_entry_q;
+  logic [1:0]  mr_state_q;
+  logic        dv_valid_q;
+  logic [4:0]  dv_entry_q;
+  logic        pc_valid_q;
+  logic [7:0]  pc_set_q;
+  logic        tracking_lost_q;
+  logic        init_start_q;
+  logic        inj_arm_q;
+  logic [1:0]  inj_macro_q;
+  logic        inj_double_q;
+  logic [5:0]  inj_bit_a_q;
+  logic [5:0]  inj_bit_b_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid_q     <= 1'b0;
+      mr_valid_q      <= 1'b0;
+      dv_valid_q      <= 1'b0;
+      pc_valid_q      <= 1'b0;
+      tracking_lost_q <= 1'b1;
+      init_start_q    <= 1'b0;
+      inj_arm_q       <= 1'b0;
+    end else begin
+      ack_valid_q     <= ack_valid;
+      mr_valid_q      <= mr_valid;
+      dv_valid_q      <= dv_valid;
+      pc_valid_q      <= pc_valid;
+      tracking_lost_q <= tracking_lost;
+      init_start_q    <= init_start;
+      inj_arm_q       <= inj_arm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_entry_q  <= ack_entry;
+    ack_line_q   <= ack_line;
+    mr_entry_q   <= mr_entry;
+    mr_state_q   <= mr_state;
+    dv_entry_q   <= dv_entry;
+    pc_set_q     <= pc_set;
+    inj_macro_q  <= inj_macro;
+    inj_double_q <= inj_double;
+    inj_bit_a_q  <= inj_bit_a;
+    inj_bit_b_q  <= inj_bit_b;
+  end
+
   // INPUT QUEUE
   logic        iq_valid;
   logic [55:0] iq_data;
@@ -168,7 +223,6 @@ module snoop_slice #(
   logic                     free_valid;
   logic [4:0]               free_index;
   logic [PENDING_DEPTH-1:0] free_now;
-  logic [PENDING_DEPTH-1:0] free_dv;
   logic                     pend_all_free;
   logic                     cand_valid;
   logic                     cand_update;
@@ -221,7 +275,6 @@ module snoop_slice #(
     .free_valid      (free_valid),
     .free_index      (free_index),
     .free_now        (free_now),
-    .free_dv         (free_dv),
     .all_free        (pend_all_free),
     .cand_valid      (cand_valid),
     .cand_update     (cand_update),
@@ -249,14 +302,14 @@ module snoop_slice #(
     .write_protect   (pend_protect),
     .write_code      (pend_code),
     .wake            (wake),
-    .ack_valid       (ack_valid),
-    .ack_entry       (ack_entry),
-    .ack_line        (ack_line),
-    .mr_valid        (mr_valid),
-    .mr_entry        (mr_entry),
-    .mr_state        (mr_state),
-    .dv_valid        (dv_valid),
-    .dv_entry        (dv_entry),
+    .ack_valid       (ack_valid_q),
+    .ack_entry       (ack_entry_q),
+    .ack_line        (ack_line_q),
+    .mr_valid        (mr_valid_q),
+    .mr_entry        (mr_entry_q),
+    .mr_state        (mr_state_q),
+    .dv_valid        (dv_valid_q),
+    .dv_entry        (dv_entry_q),
     .proto_err       (proto_err),
     .bi_ready_valid  (bi_ready_valid),
     .bi_ready_entry  (bi_ready_entry),
@@ -342,8 +395,8 @@ module snoop_slice #(
     .retry_line      (retry_head[52:21]),
     .retry_tag       (retry_head[20:5]),
     .retry_ifid      (retry_head[4:0]),
-    .pc_valid        (pc_valid),
-    .pc_set          (pc_set),
+    .pc_valid        (pc_valid_q),
+    .pc_set          (pc_set_q),
     .iq_valid        (iq_valid),
     .iq_op           (iq_data[55:53]),
     .iq_line         (iq_data[52:21]),
@@ -490,7 +543,6 @@ module snoop_slice #(
     .query_match        (query_match),
     .query_protect      (query_protect),
     .free_now           (free_now),
-    .free_dv            (free_dv),
     .free_valid         (free_valid),
     .free_index         (free_index),
     .pend_write         (pend_write),
@@ -512,7 +564,7 @@ module snoop_slice #(
     .wake               (wake),
     .tag_rdata          (tag_rdata),
     .plru_rdata         (plru_rdata),
-    .tracking_lost      (tracking_lost),
+    .tracking_lost      (tracking_lost_q),
     .tag_write          (tag_write),
     .tag_set            (tag_set),
     .tag_data           (tag_data),
@@ -537,18 +589,18 @@ module snoop_slice #(
   slice_writeback u_writeback (
     .clk          (clk),
     .rst_n        (rst_n),
-    .init_start   (init_start),
+    .init_start   (init_start_q),
     .tag_write    (tag_write),
     .tag_set      (tag_set),
     .tag_data     (tag_data),
     .plru_write   (plru_write),
     .plru_address (plru_address),
     .plru_data    (plru_data),
-    .inj_arm      (inj_arm),
-    .inj_macro    (inj_macro),
-    .inj_double   (inj_double),
-    .inj_bit_a    (inj_bit_a),
-    .inj_bit_b    (inj_bit_b),
+    .inj_arm      (inj_arm_q),
+    .inj_macro    (inj_macro_q),
+    .inj_double   (inj_double_q),
+    .inj_bit_a    (inj_bit_a_q),
+    .inj_bit_b    (inj_bit_b_q),
     .inj_done     (inj_done),
     .wb_tag_we    (wb_tag_we),
     .wb_tag_any   (wb_tag_any),
