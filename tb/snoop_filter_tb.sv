@@ -1,0 +1,2443 @@
+`timescale 1ns/1ps
+
+module snoop_filter_tb;
+
+  // CLOCKS
+  real  period_ns = 1.111;
+  real  clk_high_ns = 0.556;
+  real  clk_low_ns = 0.555;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk_high_ns = $itor($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    clk_low_ns = $itor($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // pclk starts 3.3 ns late so that its edges drift against clk
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DUT
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        host_req_valid = 1'b0;
+  logic [63:0] host_req_data = '0;
+  wire         host_req_credit;
+  wire         host_rsp_valid;
+  logic        host_rsp_ready = 1'b0;
+  wire  [31:0] host_rsp_data;
+  wire         host_bi_valid;
+  logic        host_bi_ready = 1'b0;
+  wire  [63:0] host_bi_data;
+  logic        dev_req_valid = 1'b0;
+  wire         dev_req_ready;
+  logic [63:0] dev_req_data = '0;
+  wire         dev_rsp_valid;
+  logic        dev_rsp_ready = 1'b0;
+  wire  [15:0] dev_rsp_data;
+  wire         meta_req_valid;
+  logic        meta_req_ready = 1'b0;
+  wire  [47:0] meta_req_data;
+  logic        meta_rsp_valid = 1'b0;
+  logic [15:0] meta_rsp_data = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire  [59:0] scan_out;
+
+  snoop_filter dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .host_req_valid  (host_req_valid),
+    .host_req_data   (host_req_data),
+    .host_req_credit (host_req_credit),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_ready  (host_rsp_ready),
+    .host_rsp_data   (host_rsp_data),
+    .host_bi_valid   (host_bi_valid),
+    .host_bi_ready   (host_bi_ready),
+    .host_bi_data    (host_bi_data),
+    .dev_req_valid   (dev_req_valid),
+    .dev_req_ready   (dev_req_ready),
+    .dev_req_data    (dev_req_data),
+    .dev_rsp_valid   (dev_rsp_valid),
+    .dev_rsp_ready   (dev_rsp_ready),
+    .dev_rsp_data    (dev_rsp_data),
+    .meta_req_valid  (meta_req_valid),
+    .meta_req_ready  (meta_req_ready),
+    .meta_req_data   (meta_req_data),
+    .meta_rsp_valid  (meta_rsp_valid),
+    .meta_rsp_data   (meta_rsp_data),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (60'd0),
+    .scan_out        (scan_out)
+  );
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID            = 12'h000;
+  localparam bit [11:0] REG_STATUS        = 12'h004;
+  localparam bit [11:0] REG_CONTROL       = 12'h008;
+  localparam bit [11:0] REG_BIST_FAIL     = 12'h00C;
+  localparam bit [11:0] REG_ECC_CORRECTED = 12'h010;
+  localparam bit [11:0] REG_ECC_UNCORR    = 12'h014;
+  localparam bit [11:0] REG_ERR_INJECT    = 12'h018;
+  localparam bit [11:0] REG_POISON_CLEAR  = 12'h01C;
+  localparam bit [31:0] ID_VALUE          = 32'h5346_0001;
+
+  localparam int STATUS_INIT_DONE      = 0;
+  localparam int STATUS_BIST_BUSY      = 1;
+  localparam int STATUS_BIST_DONE      = 2;
+  localparam int STATUS_TRACKING_LOST  = 3;
+  localparam int STATUS_PROTOCOL_ERROR = 4;
+  localparam int STATUS_BIST_REFUSED   = 5;
+  localparam int STATUS_BIST_PASS      = 6;
+
+  // OPS
+  localparam bit [1:0] RD_SHARED = 2'd0;
+  localparam bit [1:0] RD_OWN    = 2'd1;
+  localparam bit [1:0] EVICT     = 2'd2;
+  localparam bit [1:0] DEV_READ  = 2'd0;
+  localparam bit [1:0] DEV_WRITE = 2'd1;
+  localparam bit [1:0] DEV_RDOWN = 2'd2;
+
+  localparam int HIT_BOUND = 11;
+
+  // BENCH STATE
+  bench_rng    rng;
+  snoop_ref    model;
+  host_agent   host;
+  device_agent device;
+  memory_agent memory;
+
+  string  test_name = "";
+  string  case_name = "setup";
+  int     failures = 0;
+  int     case_start_failures = 0;
+  int     printed_errors = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint cycle_limit = 400000;
+  longint watchdog_limit = 20000;
+  bit     bench_ready = 1'b0;
+  bit     finished = 1'b0;
+  bit     trace = 1'b0;
+  bit [63:0] seed = 64'd1;
+
+  // back-pressure: per-mille chance of ready, or held low
+  int host_rsp_ready_pm = 1000;
+  int host_bi_ready_pm = 1000;
+  int dev_rsp_ready_pm = 1000;
+  int meta_req_ready_pm = 1000;
+  bit host_rsp_hold = 1'b0;
+  bit host_bi_hold = 1'b0;
+  bit dev_rsp_hold = 1'b0;
+  bit meta_req_hold = 1'b0;
+
+  // expected outcomes, where the order of lookups is determined
+  snoop_ref::result_t host_expect[bit [15:0]];
+  snoop_ref::result_t device_expect[bit [13:0]];
+  snoop_ref::meta_t   expected_meta[$];
+  bit check_hit_bound = 1'b0;
+  int worst_hit_latency = 0;
+
+  // LOGS
+  typedef struct {
+    bit [31:0] data;
+    bit [1:0]  op;
+    bit [45:0] line;
+    longint    sent;
+    longint    at;
+  } host_log_t;
+
+  typedef struct {
+    bit [63:0] data;
+    longint    at;
+  } bi_log_t;
+
+  typedef struct {
+    bit [15:0] data;
+    bit [1:0]  op;
+    bit [47:0] line;
+    longint    accepted;
+    longint    at;
+  } device_log_t;
+
+  typedef struct {
+    bit [47:0] data;
+    longint    at;
+  } meta_log_t;
+
+  bit          logging = 1'b1;
+  host_log_t   host_log[$];
+  bi_log_t     bi_log[$];
+  device_log_t device_log[$];
+  meta_log_t   meta_log[$];
+
+  // COUNTERS
+  longint host_requests = 0;
+  longint device_requests = 0;
+  longint bis_seen = 0;
+  longint meta_requests = 0;
+  longint host_by_slice[4] = '{0, 0, 0, 0};
+  longint device_by_slice[4] = '{0, 0, 0, 0};
+  longint device_done_by_slice[4] = '{0, 0, 0, 0};
+
+  // RESET AND BIST MONITOR
+  bit     core_in_reset = 1'b1;
+  int     reset_edges = 0;
+  longint release_edge = 0;
+  bit     bist_window = 1'b0;
+  bit     meta_seq_known = 1'b0;
+  bit [4:0] meta_seq_next = '0;
+  bit [13:0] bi_open[bit [6:0]];
+
+  // filter outputs waiting for ready must hold
+  bit        hold_host_rsp = 1'b0;
+  bit        hold_host_bi = 1'b0;
+  bit        hold_dev_rsp = 1'b0;
+  bit        hold_meta_req = 1'b0;
+  bit [31:0] held_host_rsp = '0;
+  bit [63:0] held_host_bi = '0;
+  bit [15:0] held_dev_rsp = '0;
+  bit [47:0] held_meta_req = '0;
+
+  // next-cycle drive values
+  bit        next_host_valid;
+  bit [63:0] next_host_data;
+  bit        next_dev_valid;
+  bit [63:0] next_dev_data;
+  bit        next_meta_rsp_valid;
+  bit [15:0] next_meta_rsp_data;
+
+  // REPORTING
+  function automatic void fail(string message);
+    failures++;
+    if (printed_errors < 60) begin
+      $display("ERROR [cycle %0d] %s: %s", cycle, case_name, message);
+      printed_errors++;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[cycle %0d] %s", cycle, message);
+  endfunction
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_start_failures = failures;
+    $display("CASE %s start [cycle %0d]", name, cycle);
+  endfunction
+
+  function automatic void case_end();
+    $display("CASE %s %s [cycle %0d]", case_name,
+             (failures == case_start_failures) ? "PASS" : "FAIL", cycle);
+    case_name = test_name;
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("RUN %s ended at cycle %0d with %0d failed checks", test_name, cycle, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d bench checks failed", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void progress();
+    last_progress = cycle;
+  endfunction
+
+  // FIELD HELPERS
+  function automatic bit [33:0] make_line(int slice, int set, int tag);
+    return {24'(tag), 8'(set), 2'(slice)};
+  endfunction
+
+  function automatic string line_text(bit [33:0] line);
+    return $sformatf("%h (slice %0d set %0d)", line, line[1:0], line[9:2]);
+  endfunction
+
+  // CYCLE ENGINE
+  // Every neighbour samples the filter's outputs and moves on the rising edge
+  // of clk; the test sequence works on the falling edge, so the two never race.
+  always @(posedge clk) begin
+    if (bench_ready && !finished) begin
+      cycle = cycle + 1;
+      if (!rst_n) begin
+        core_reset_edge();
+        host_req_valid <= 1'b0;
+        host_req_data <= '0;
+        dev_req_valid <= 1'b0;
+        dev_req_data <= '0;
+        host_rsp_ready <= 1'b0;
+        host_bi_ready <= 1'b0;
+        dev_rsp_ready <= 1'b0;
+        meta_req_ready <= 1'b0;
+        meta_rsp_valid <= 1'b0;
+        meta_rsp_data <= '0;
+      end else begin
+        run_edge();
+        host_req_valid <= next_host_valid;
+        host_req_data <= next_host_data;
+        dev_req_valid <= next_dev_valid;
+        dev_req_data <= next_dev_data;
+        host_rsp_ready <= !host_rsp_hold && rng.chance(host_rsp_ready_pm);
+        host_bi_ready <= !host_bi_hold && rng.chance(host_bi_ready_pm);
+        dev_rsp_ready <= !dev_rsp_hold && rng.chance(dev_rsp_ready_pm);
+        meta_req_ready <= !meta_req_hold && rng.chance(meta_req_ready_pm);
+        meta_rsp_valid <= next_meta_rsp_valid;
+        meta_rsp_data <= next_meta_rsp_data;
+      end
+      if (cycle - last_progress > watchdog_limit) begin
+        fail($sformatf("watchdog: nothing moved on any port for %0d cycles", watchdog_limit));
+        finish_run();
+      end
+      if (cycle > cycle_limit) begin
+        fail($sformatf("cycle limit of %0d reached", cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // The neighbours share rst_n: they drop credits, transfers and outstanding
+  // reads, and the host keeps its cache.
+  function automatic void core_reset_edge();
+    if (!core_in_reset) begin
+      core_in_reset = 1'b1;
+      reset_edges = 0;
+      host.core_reset();
+      device.core_reset();
+      memory.core_reset();
+      bi_open.delete();
+      host_expect.delete();
+      device_expect.delete();
+      meta_seq_known = 1'b0;
+      hold_host_rsp = 1'b0;
+      hold_host_bi = 1'b0;
+      hold_dev_rsp = 1'b0;
+      hold_meta_req = 1'b0;
+    end
+    reset_edges++;
+    // two synchronizer edges and one for the output flops
+    if (reset_edges > 4) begin
+      if (host_req_credit) fail("host_req_credit high in core reset");
+      if (dev_req_ready) fail("dev_req_ready high in core reset");
+      if (host_rsp_valid || host_bi_valid || dev_rsp_valid || meta_req_valid)
+        fail("a valid output is high in core reset");
+    end
+    progress();
+  endfunction
+
+  function automatic void run_edge();
+    if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      release_edge = cycle;
+    end
+
+    // initialization alone takes 256 cycles after the release
+    if (cycle - release_edge < 256) begin
+      if (host_req_credit) fail("credit returned before initialization can have ended");
+      if (dev_req_ready) fail("dev_req_ready high before initialization can have ended");
+    end
+    if (bist_window) begin
+      if (host_req_credit) fail("credit returned during BIST");
+      if (dev_req_ready) fail("dev_req_ready high during BIST");
+    end
+
+    check_holds();
+    if (trace) trace_edge();
+    if (host_req_credit) take_credit();
+    if (host_req_valid) take_host_word();
+    if (host_rsp_valid && host_rsp_ready) take_host_response();
+    if (host_bi_valid && host_bi_ready) take_bi();
+    if (dev_req_valid && dev_req_ready) take_device_request();
+    if (dev_rsp_valid && dev_rsp_ready) take_device_response();
+    if (meta_req_valid && meta_req_ready) take_meta_request();
+    if (meta_rsp_valid) progress();
+
+    next_host_valid = host.pick(cycle, next_host_data);
+    if (host.last_ack_valid) mark_acknowledged(host.last_ack_id);
+    next_dev_valid = device.pick(next_dev_data);
+    next_meta_rsp_valid = memory.respond(cycle + 1, next_meta_rsp_data);
+
+    hold_host_rsp = host_rsp_valid && !host_rsp_ready;
+    held_host_rsp = host_rsp_data;
+    hold_host_bi = host_bi_valid && !host_bi_ready;
+    held_host_bi = host_bi_data;
+    hold_dev_rsp = dev_rsp_valid && !dev_rsp_ready;
+    held_dev_rsp = dev_rsp_data;
+    hold_meta_req = meta_req_valid && !meta_req_ready;
+    held_meta_req = meta_req_data;
+  endfunction
+
+  function automatic void trace_edge();
+    if (host_req_valid) $display("TRACE %0d host_req %h", cycle, host_req_data);
+    if (host_rsp_valid && host_rsp_ready) $display("TRACE %0d host_rsp %h", cycle, host_rsp_data);
+    if (host_bi_valid && host_bi_ready) $display("TRACE %0d host_bi %h", cycle, host_bi_data);
+    if (dev_req_valid && dev_req_ready) $display("TRACE %0d dev_req %h", cycle, dev_req_data);
+    if (dev_rsp_valid && dev_rsp_ready) $display("TRACE %0d dev_rsp %h", cycle, dev_rsp_data);
+    if (meta_req_valid && meta_req_ready) $display("TRACE %0d meta_req %h", cycle, meta_req_data);
+    if (meta_rsp_valid) $display("TRACE %0d meta_rsp %h", cycle, meta_rsp_data);
+  endfunction
+
+  function automatic void check_holds();
+    if (hold_host_rsp && (!host_rsp_valid || host_rsp_data != held_host_rsp))
+      fail("host_rsp_ valid or data changed before the transfer");
+    if (hold_host_bi && (!host_bi_valid || host_bi_data != held_host_bi))
+      fail("host_bi_ valid or data changed before the transfer");
+    if (hold_dev_rsp && (!dev_rsp_valid || dev_rsp_data != held_dev_rsp))
+      fail("dev_rsp_ valid or data changed before the transfer");
+    if (hold_meta_req && (!meta_req_valid || meta_req_data != held_meta_req))
+      fail("meta_req_ valid or data changed before the transfer");
+  endfunction
+
+  function automatic void take_credit();
+    host.credits++;
+    host.credits_returned++;
+    if (host.credits_returned > 64'd8 + 64'(host.requests_sent))
+      fail($sformatf("credit %0d returned with only %0d requests sent: more than the eight buffer slots",
+                     host.credits_returned, host.requests_sent));
+    progress();
+  endfunction
+
+  function automatic void take_host_word();
+    if (host_req_data[63:62] != 2'd3) begin
+      host_requests++;
+      host_by_slice[host_req_data[1:0]]++;
+    end
+    progress();
+  endfunction
+
+  function automatic void mark_acknowledged(bit [6:0] id);
+    device_agent::request_t request;
+    bit [13:0] tag;
+    if (!bi_open.exists(id)) return;
+    tag = bi_open[id];
+    bi_open.delete(id);
+    if (device.outstanding.exists(tag)) begin
+      request = device.outstanding[tag];
+      request.acked = 1'b1;
+      device.outstanding[tag] = request;
+    end
+  endfunction
+
+  function automatic void take_host_response();
+    host_agent::request_t request;
+    snoop_ref::result_t expect_result;
+    host_log_t entry;
+    bit [31:0] data;
+    bit [15:0] tag;
+    bit [1:0] code;
+    bit [1:0] prior;
+    bit hit;
+    bit corrected;
+    bit [1:0] wanted;
+    longint latency;
+    data = host_rsp_data;
+    code = data[31:30];
+    tag = data[29:14];
+    prior = data[13:12];
+    hit = data[11];
+    corrected = data[10];
+    progress();
+    if (!host.outstanding.exists(tag)) begin
+      fail($sformatf("host response %h carries tag %h of no outstanding request", data, tag));
+      return;
+    end
+    request = host.outstanding[tag];
+    host.outstanding.delete(tag);
+    latency = cycle - request.sent;
+    wanted = request.expect_error ? 2'd3 : request.op;
+    if (code != wanted)
+      fail($sformatf("host tag %h op %0d line %h: code %0d, expected %0d", tag, request.op, request.line, code, wanted));
+    if (data[9:0] != request.line[9:0])
+      fail($sformatf("host tag %h: index %h, line %h", tag, data[9:0], request.line));
+    if (code == 2'd3) begin
+      if (prior != 2'd0 || hit || corrected)
+        fail($sformatf("host tag %h: Error response with prior %0d hit %0d corrected %0d", tag, prior, hit, corrected));
+    end else begin
+      if (prior == 2'd3) fail($sformatf("host tag %h: prior 3", tag));
+      if (hit != (prior != 2'd0))
+        fail($sformatf("host tag %h: hit %0d disagrees with prior %0d", tag, hit, prior));
+    end
+
+    // no grant while the device response for the line waits
+    if ((code == 2'd0 || code == 2'd1) && dev_rsp_valid && device.outstanding.exists(dev_rsp_data[13:0]) &&
+        device.outstanding[dev_rsp_data[13:0]].line[33:0] == request.line[33:0])
+      fail($sformatf("host granted line %s while the device response for it had not transferred",
+                     line_text(request.line[33:0])));
+
+    if (host_expect.exists(tag)) begin
+      expect_result = host_expect[tag];
+      host_expect.delete(tag);
+      if (code != expect_result.code || prior != expect_result.prior || hit != expect_result.hit ||
+          corrected != expect_result.corrected)
+        fail($sformatf("host tag %h op %0d line %s: code %0d prior %0d hit %0d corrected %0d, model %0d %0d %0d %0d",
+                       tag, request.op, line_text(request.line[33:0]), code, prior, hit, corrected,
+                       expect_result.code, expect_result.prior, expect_result.hit, expect_result.corrected));
+      if (check_hit_bound && expect_result.hit) begin
+        if (latency > longint'(worst_hit_latency)) worst_hit_latency = int'(latency);
+        if (latency > longint'(HIT_BOUND))
+          fail($sformatf("host hit took %0d cycles port to port, bound %0d", latency, HIT_BOUND));
+      end
+    end
+
+    if (code == 2'd0) host.take_grant(request.line[33:0], 1'b0);
+    if (code == 2'd1) host.take_grant(request.line[33:0], 1'b1);
+    if (logging) begin
+      entry.data = data;
+      entry.op = request.op;
+      entry.line = request.line;
+      entry.sent = request.sent;
+      entry.at = cycle;
+      host_log.push_back(entry);
+    end
+  endfunction
+
+  function automatic void take_bi();
+    device_agent::request_t request;
+    snoop_ref::result_t expect_result;
+    bi_log_t entry;
+    bit [63:0] data;
+    bit [1:0] reason;
+    bit [1:0] held;
+    bit [6:0] id;
+    bit [2:0] way;
+    bit [1:0] dev_op;
+    bit [13:0] dev_tag;
+    bit [33:0] line;
+    data = host_bi_data;
+    reason = data[63:62];
+    held = data[61:60];
+    id = data[59:53];
+    way = data[52:50];
+    dev_op = data[49:48];
+    dev_tag = data[47:34];
+    line = data[33:0];
+    bis_seen++;
+    progress();
+
+    if (bi_open.exists(id)) fail($sformatf("back-invalidate reuses bi_id %h before its acknowledgement", id));
+    if (id[6:5] != line[1:0]) fail($sformatf("back-invalidate bi_id %h names slice %0d for line %s", id, id[6:5], line_text(line)));
+    if (!device.outstanding.exists(dev_tag)) begin
+      fail($sformatf("back-invalidate of %s names device tag %h of no outstanding request", line_text(line), dev_tag));
+    end else begin
+      request = device.outstanding[dev_tag];
+      if (request.line[33:0] != line || request.op != dev_op)
+        fail($sformatf("back-invalidate of %s op %0d does not match device tag %h (%h op %0d)",
+                       line_text(line), dev_op, dev_tag, request.line, request.op));
+      request.bis++;
+      device.outstanding[dev_tag] = request;
+      if (request.bis > 1) fail($sformatf("second back-invalidate for device tag %h", dev_tag));
+    end
+
+    case (reason)
+      2'd0: if (!(held == 2'd1 || held == 2'd2) || dev_op == DEV_READ) fail($sformatf("reason 0 with held %0d op %0d", held, dev_op));
+      2'd1: if (held != 2'd2 || dev_op != DEV_READ) fail($sformatf("reason 1 with held %0d op %0d", held, dev_op));
+      2'd2: begin
+        if (held == 2'd3 || way != 3'd0) fail($sformatf("reason 2 with held %0d way %0d", held, way));
+        if (held == 2'd1 && dev_op == DEV_READ) fail("reason 2 held shared for a device read");
+      end
+      default: if (held != 2'd0) fail($sformatf("reason 3 with held %0d", held));
+    endcase
+
+    // a tracked or spilled state must come from a grant
+    if ((reason == 2'd0 || reason == 2'd1 || (reason == 2'd2 && held != 2'd0)) && !host.granted_ever.exists(line) &&
+        !memory.forced.exists(line))
+      fail($sformatf("back-invalidate reason %0d held %0d for %s, a line the host was never granted", reason, held, line_text(line)));
+    if ((reason == 2'd0 || reason == 2'd1) && held == 2'd2 && !host.exclusive_ever.exists(line))
+      fail($sformatf("back-invalidate held exclusive for %s, never granted exclusive", line_text(line)));
+
+    if (device_expect.exists(dev_tag)) begin
+      expect_result = device_expect[dev_tag];
+      if (expect_result.kind != snoop_ref::RESULT_BI)
+        fail($sformatf("unexpected back-invalidate for device tag %h line %s", dev_tag, line_text(line)));
+      else if (reason != expect_result.reason || held != expect_result.held || way != expect_result.way)
+        fail($sformatf("back-invalidate for %s: reason %0d held %0d way %0d, model %0d %0d %0d",
+                       line_text(line), reason, held, way, expect_result.reason, expect_result.held, expect_result.way));
+    end
+
+    bi_open[id] = dev_tag;
+    host.take_bi(id, line, cycle);
+    if (logging) begin
+      entry.data = data;
+      entry.at = cycle;
+      bi_log.push_back(entry);
+    end
+  endfunction
+
+  function automatic void take_device_request();
+    device.accepted(cycle);
+    device_requests++;
+    device_by_slice[dev_req_data[1:0]]++;
+    progress();
+  endfunction
+
+  function automatic void take_device_response();
+    device_agent::request_t request;
+    snoop_ref::result_t expect_result;
+    device_log_t entry;
+    bit [15:0] data;
+    bit [1:0] code;
+    bit [13:0] tag;
+    bit [1:0] host_state;
+    data = dev_rsp_data;
+    code = data[15:14];
+    tag = data[13:0];
+    progress();
+    if (!device.outstanding.exists(tag)) begin
+      fail($sformatf("device response %h carries tag %h of no outstanding request", data, tag));
+      return;
+    end
+    request = device.outstanding[tag];
+    device.outstanding.delete(tag);
+    device_done_by_slice[request.line[1:0]]++;
+    host_state = host.state_of(request.line[33:0]);
+
+    if (request.expect_error) begin
+      if (code != 2'd3) fail($sformatf("device tag %h op %0d line %h: code %0d, expected Error", tag, request.op, request.line, code));
+      if (request.bis != 0) fail($sformatf("device tag %h: Error after a back-invalidate", tag));
+    end else begin
+      if (code == 2'd3) fail($sformatf("device tag %h op %0d line %s: Error", tag, request.op, line_text(request.line[33:0])));
+      if (code == 2'd2 && request.op != DEV_READ) fail($sformatf("device tag %h: DoneShared for op %0d", tag, request.op));
+      if (code == 2'd1 && !(request.bis == 1 && request.acked))
+        fail($sformatf("device tag %h: DoneAfterBI without an acknowledged back-invalidate", tag));
+      if (code != 2'd1 && request.bis != 0)
+        fail($sformatf("device tag %h: code %0d after a back-invalidate", tag, code));
+      // the host may keep a shared copy only under DoneShared
+      if (code == 2'd2 && host_state == 2'd2)
+        fail($sformatf("device tag %h: DoneShared for %s while the host holds it exclusive", tag, line_text(request.line[33:0])));
+      if (code != 2'd2 && host_state != 2'd0)
+        fail($sformatf("device tag %h op %0d: code %0d for %s while the host holds it (state %0d)",
+                       tag, request.op, code, line_text(request.line[33:0]), host_state));
+    end
+
+    if (device_expect.exists(tag)) begin
+      expect_result = device_expect[tag];
+      device_expect.delete(tag);
+      if (code != expect_result.code)
+        fail($sformatf("device tag %h op %0d line %s: code %0d, model %0d", tag, request.op,
+                       line_text(request.line[33:0]), code, expect_result.code));
+      if (expect_result.kind == snoop_ref::RESULT_BI && request.bis == 0)
+        fail($sformatf("device tag %h: the model expects a back-invalidate", tag));
+    end
+
+    if (logging) begin
+      entry.data = data;
+      entry.op = request.op;
+      entry.line = request.line;
+      entry.accepted = request.accepted;
+      entry.at = cycle;
+      device_log.push_back(entry);
+    end
+  endfunction
+
+  function automatic bit device_line_open(bit [33:0] line);
+    foreach (device.outstanding[t]) if (device.outstanding[t].line[33:0] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void take_meta_request();
+    meta_log_t entry;
+    bit [47:0] data;
+    bit [1:0] op;
+    bit [4:0] seq;
+    bit [1:0] slice;
+    bit [4:0] number;
+    bit [33:0] line;
+    data = meta_req_data;
+    op = data[47:46];
+    seq = data[45:41];
+    slice = data[40:39];
+    number = data[38:34];
+    line = data[33:0];
+    meta_requests++;
+    progress();
+    if (meta_seq_known && seq != meta_seq_next)
+      fail($sformatf("metadata request seq %0d, expected %0d", seq, meta_seq_next));
+    meta_seq_known = 1'b1;
+    meta_seq_next = seq + 5'd1;
+    if (slice != line[1:0]) fail($sformatf("metadata request from slice %0d for %s", slice, line_text(line)));
+    if (op == 2'd0) begin
+      if (memory.entry_busy(slice, number))
+        fail($sformatf("second metadata read for slice %0d entry %0d", slice, number));
+      if (!device_line_open(line)) fail($sformatf("metadata read of %s with no device request open", line_text(line)));
+    end else if (op != 2'd3) begin
+      if (!host.granted_ever.exists(line)) fail($sformatf("spill of %s, never granted to the host", line_text(line)));
+      if (op == 2'd2 && !host.exclusive_ever.exists(line))
+        fail($sformatf("exclusive spill of %s, never granted exclusive", line_text(line)));
+    end
+    memory.accept(data, cycle);
+    if (logging) begin
+      entry.data = data;
+      entry.at = cycle;
+      meta_log.push_back(entry);
+    end
+  endfunction
+
+  // APB MASTER
+  always @(negedge presetn) begin
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit completed);
+    int waited;
+    rdata = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    @(posedge pclk);
+    if (!presetn) return;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    if (!presetn) return;
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) break;
+      if (apb_pready) begin
+        completed = 1'b1;
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    progress();
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+    bit error;
+    bit completed;
+    apb_access(1'b0, address, '0, data, error, completed);
+    if (!completed) fail($sformatf("APB read of %h abandoned", address));
+    else if (error) fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    bit completed;
+    apb_access(1'b1, address, data, unused, error, completed);
+    if (!completed) fail($sformatf("APB write of %h abandoned", address));
+    else if (error) fail($sformatf("APB write of %h ended with pslverr", address));
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic expect_status_bit(input int position, input bit value, input string what);
+    expect_register(REG_STATUS, 32'd1 << position, {31'd0, value} << position, what);
+  endtask
+
+  // SEQUENCE HELPERS
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_init(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (host.credits_returned < 8) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("initialization never ended: the eight credits did not come");
+        return;
+      end
+    end
+    expect_status_bit(STATUS_INIT_DONE, 1'b1, "init_done after the credits");
+  endtask
+
+  task automatic start_up(real length_ns = 100.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    model.core_reset();
+    wait_init();
+  endtask
+
+  task automatic clear_tracking_lost();
+    reg_write(REG_CONTROL, 32'h2);
+    model.tracking_lost = 1'b0;
+    expect_status_bit(STATUS_TRACKING_LOST, 1'b0, "tracking_lost after its clear");
+  endtask
+
+  task automatic core_reset_pulse(real length_ns = 50.0);
+    rst_n = 1'b0;
+    model.core_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic bit all_quiet();
+    return host.outstanding.size() == 0 && host.queue.size() == 0 && host.acks.size() == 0 &&
+           device.pending() == 0 && memory.responses.size() == 0 &&
+           !host_rsp_valid && !host_bi_valid && !dev_rsp_valid && !meta_req_valid;
+  endfunction
+
+  task automatic wait_quiet(int limit = 6000);
+    int idle;
+    int waited;
+    idle = 0;
+    waited = 0;
+    while (idle < 24) begin
+      tick();
+      waited++;
+      if (all_quiet()) idle++;
+      else idle = 0;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles: host %0d queued %0d open %0d acks, device %0d, reads %0d",
+                       limit, host.queue.size(), host.outstanding.size(), host.acks.size(), device.pending(),
+                       memory.responses.size()));
+        return;
+      end
+    end
+    progress();
+  endtask
+
+  // Metadata requests of one line keep their order; lines may interleave.
+  function automatic void check_meta();
+    snoop_ref::meta_t remaining[$];
+    bit found;
+    remaining = expected_meta;
+    foreach (meta_log[i]) begin
+      found = 1'b0;
+      for (int j = 0; j < remaining.size(); j++) begin
+        if (remaining[j].line == meta_log[i].data[33:0]) begin
+          if (remaining[j].op != meta_log[i].data[47:46])
+            fail($sformatf("metadata op %0d for %s, model expects op %0d next", meta_log[i].data[47:46],
+                           line_text(meta_log[i].data[33:0]), remaining[j].op));
+          remaining.delete(j);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) fail($sformatf("metadata op %0d for %s not expected by the model", meta_log[i].data[47:46],
+                                 line_text(meta_log[i].data[33:0])));
+    end
+    foreach (remaining[j])
+      fail($sformatf("metadata op %0d for %s expected by the model, not seen", remaining[j].op, line_text(remaining[j].line)));
+    foreach (expected_meta[j]) begin
+      if (model.meta_state(expected_meta[j].line) != memory.state_of(expected_meta[j].line))
+        fail($sformatf("metadata of %s holds %0d, model %0d", line_text(expected_meta[j].line),
+                       memory.state_of(expected_meta[j].line), model.meta_state(expected_meta[j].line)));
+    end
+    expected_meta.delete();
+    meta_log.delete();
+  endfunction
+
+  function automatic void clear_logs();
+    host_log.delete();
+    bi_log.delete();
+    device_log.delete();
+    meta_log.delete();
+    expected_meta.delete();
+  endfunction
+
+  function automatic void check_expectations_met();
+    foreach (host_expect[t]) fail($sformatf("no response for host tag %h", t));
+    foreach (device_expect[t]) fail($sformatf("no response for device tag %h", t));
+    host_expect.delete();
+    device_expect.delete();
+  endfunction
+
+  task automatic settle(int limit = 6000);
+    wait_quiet(limit);
+    check_meta();
+    check_expectations_met();
+  endtask
+
+  // queue a host request with the model's prediction
+  task automatic expect_host(input bit [1:0] op, input bit [33:0] line, output bit [15:0] tag);
+    snoop_ref::result_t result;
+    result = model.host_lookup(op, line);
+    if (result.kind == snoop_ref::RESULT_RETRY) fail($sformatf("bench: no victim for %s in the model", line_text(line)));
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    tag = host.request(op, {12'd0, line});
+    host_expect[tag] = result;
+  endtask
+
+  // queue a device request with the model's prediction; the update after a
+  // back-invalidate is applied to the model now unless the test applies it
+  task automatic expect_device(input bit [1:0] op, input bit [33:0] line, output bit [13:0] tag,
+                               input int status = 0, input bit update_now = 1'b1);
+    snoop_ref::result_t result;
+    snoop_ref::result_t refetched;
+    result = model.device_lookup(op, line);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    if (result.kind == snoop_ref::RESULT_REFETCH) begin
+      if (status != 0) memory.next_status = status;
+      refetched = model.device_refetch(op, line, 2'(status));
+      result.kind = refetched.kind;
+      result.code = refetched.code;
+      result.reason = refetched.reason;
+      result.held = refetched.held;
+      result.way = '0;
+    end
+    if (result.kind == snoop_ref::RESULT_BI && update_now) begin
+      model.bi_update(line);
+      foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    end
+    tag = device.request(op, {14'd0, line});
+    device_expect[tag] = result;
+  endtask
+
+  task automatic host_op(bit [1:0] op, bit [33:0] line);
+    bit [15:0] tag;
+    expect_host(op, line, tag);
+    settle();
+  endtask
+
+  task automatic device_op(bit [1:0] op, bit [33:0] line, int status = 0);
+    bit [13:0] tag;
+    expect_device(op, line, tag, status);
+    settle();
+  endtask
+
+  task automatic model_update(bit [33:0] line);
+    model.bi_update(line);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+  endtask
+
+  function automatic bit host_done(bit [15:0] tag);
+    return !host.outstanding.exists(tag) && !host.queued_tag(tag);
+  endfunction
+
+  function automatic bit device_done(bit [13:0] tag);
+    return !device.tag_used(tag);
+  endfunction
+
+  task automatic wait_host(bit [15:0] tag, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!host_done(tag)) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: no host response after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_device(bit [13:0] tag, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!device_done(tag)) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: no device response after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int bi_count(bit [33:0] line);
+    int count;
+    count = 0;
+    foreach (bi_log[i]) if (bi_log[i].data[33:0] == line) count++;
+    return count;
+  endfunction
+
+  task automatic wait_bi(bit [33:0] line, int limit, string what);
+    int waited;
+    waited = 0;
+    while (bi_count(line) == 0) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: no back-invalidate of %s after %0d cycles", what, line_text(line), limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint host_response_edge(bit [15:0] tag);
+    foreach (host_log[i]) if (host_log[i].data[29:14] == tag) return host_log[i].at;
+    return -1;
+  endfunction
+
+  function automatic longint device_response_edge(bit [13:0] tag);
+    foreach (device_log[i]) if (device_log[i].data[13:0] == tag) return device_log[i].at;
+    return -1;
+  endfunction
+
+  function automatic longint bi_edge(bit [33:0] line);
+    foreach (bi_log[i]) if (bi_log[i].data[33:0] == line) return bi_log[i].at;
+    return -1;
+  endfunction
+
+  function automatic void set_back_pressure(int per_mille);
+    host_rsp_ready_pm = per_mille;
+    host_bi_ready_pm = per_mille;
+    dev_rsp_ready_pm = per_mille;
+    meta_req_ready_pm = per_mille;
+  endfunction
+
+  // RANDOM TRAFFIC ON A LINE POOL
+  bit [33:0] pool[$];
+  int        error_per_mille = 0;
+
+  function automatic void build_pool(int slices, int first_set, int sets, int tags, int tag_base);
+    pool.delete();
+    for (int s = 0; s < slices; s++)
+      for (int set = 0; set < sets; set++)
+        for (int t = 0; t < tags; t++)
+          pool.push_back(make_line((s * 3) % 4, first_set + set, tag_base + t));
+  endfunction
+
+  function automatic bit [33:0] pool_line();
+    return pool[rng.range(0, pool.size() - 1)];
+  endfunction
+
+  function automatic void random_host_request();
+    bit [33:0] line;
+    int roll;
+    line = pool_line();
+    roll = rng.range(0, 999);
+    if (roll < error_per_mille) begin
+      void'(host.request(2'(rng.range(0, 2)), {12'h010, line}));
+    end else if (roll < 200 && host.state_of(line) != 2'd0 && !host.line_busy(line)) begin
+      void'(host.request(EVICT, {12'd0, line}));
+    end else if (roll < 550) begin
+      void'(host.request(RD_OWN, {12'd0, line}));
+    end else begin
+      void'(host.request(RD_SHARED, {12'd0, line}));
+    end
+  endfunction
+
+  function automatic void random_device_request();
+    bit [33:0] line;
+    int roll;
+    line = pool_line();
+    roll = rng.range(0, 999);
+    if (roll < error_per_mille / 2) void'(device.request(2'd3, {14'd0, line}));
+    else if (roll < error_per_mille) void'(device.request(DEV_READ, {14'h0100, line}));
+    else if (roll < 500) void'(device.request(DEV_READ, {14'd0, line}));
+    else if (roll < 800) void'(device.request(DEV_WRITE, {14'd0, line}));
+    else void'(device.request(DEV_RDOWN, {14'd0, line}));
+  endfunction
+
+  // Offers requests on both ports for a number of cycles; nothing is queued
+  // while the core is in reset.
+  task automatic random_traffic(int cycles, int host_depth = 3, int device_depth = 2);
+    repeat (cycles) begin
+      if (rst_n) begin
+        while (host.queue.size() < host_depth) random_host_request();
+        while (device.queue.size() < device_depth) random_device_request();
+      end
+      tick();
+    end
+  endtask
+
+  // Device writes to every pool line: any ownership that the filter lost
+  // shows as a Done while the host still holds the line.
+  task automatic sweep_pool_with_writes();
+    foreach (pool[i]) begin
+      void'(device.request(DEV_WRITE, {14'd0, pool[i]}));
+      wait_quiet();
+    end
+    foreach (pool[i]) begin
+      if (host.state_of(pool[i]) != 2'd0)
+        fail($sformatf("host still holds %s after a device write", line_text(pool[i])));
+    end
+  endtask
+
+  // host flush: evict every held line, then the filter may stop assuming
+  task automatic flush_host_with_model();
+    bit [33:0] lines[$];
+    bit [15:0] tag;
+    foreach (host.holds[line]) lines.push_back(line);
+    foreach (lines[i]) expect_host(EVICT, lines[i], tag);
+    settle();
+  endtask
+
+  // A case that leaves requests open would spoil the cases after it, so the
+  // core is reset, the host flushed and the model started afresh.
+  task automatic recover();
+    if (all_quiet()) return;
+    note("requests left open: core reset before the next case");
+    case_name = "recovery";
+    host.hold_acks = 1'b0;
+    host_rsp_hold = 1'b0;
+    host_bi_hold = 1'b0;
+    dev_rsp_hold = 1'b0;
+    meta_req_hold = 1'b0;
+    set_back_pressure(1000);
+    logging = 1'b1;
+    rst_n = 1'b0;
+    model.core_reset();
+    tick(3);
+    host.queue.delete();
+    device.queue.delete();
+    #50.0;
+    rst_n = 1'b1;
+    wait_init();
+    clear_logs();
+    sync_model_meta();
+    flush_host_with_model();
+    reg_write(REG_CONTROL, 32'hC);
+    clear_tracking_lost();
+    case_name = test_name;
+  endtask
+
+  task automatic close_case();
+    case_end();
+    recover();
+  endtask
+
+  // MODEL RESYNC
+  bit traffic_stop = 1'b0;
+
+  function automatic void sync_model_meta();
+    model.meta.delete();
+    foreach (memory.store[line]) model.meta[line] = memory.store[line];
+  endfunction
+
+  // TESTS: DIRECTED
+  task automatic test_directed();
+    start_up();
+    clear_tracking_lost();
+    case_outcome_tables();
+    case_dev_read_shared_hit();
+    case_error_responses();
+    case_same_line_tie();
+    case_bi_rerequest_same_set();
+    case_spill_refetch_race();
+    case_request_under_bi();
+    case_grant_before_bi();
+    case_dev_rsp_before_grant();
+    case_protocol_errors();
+    case_bist_refused();
+    case_hits_with_full_pending();
+  endtask
+
+  // every row of the host and device outcome tables, with the victim rules
+  task automatic case_outcome_tables();
+    bit [33:0] line_a;
+    bit [33:0] line_c;
+    bit [33:0] fills[$];
+    bit [33:0] spilled_shared[$];
+    bit [33:0] spilled_exclusive[$];
+    case_begin("outcome_tables");
+    clear_logs();
+    check_hit_bound = 1'b1;
+
+    line_a = make_line(1, 5, 'h100);
+    host_op(RD_SHARED, line_a);
+    host_op(RD_SHARED, line_a);
+    host_op(RD_OWN, line_a);
+    host_op(RD_SHARED, line_a);
+    host_op(RD_OWN, line_a);
+    device_op(DEV_READ, line_a);
+    host_op(RD_SHARED, line_a);
+    device_op(DEV_READ, line_a);
+    device_op(DEV_WRITE, line_a);
+    host_op(RD_OWN, line_a);
+    device_op(DEV_WRITE, line_a);
+    host_op(RD_OWN, line_a);
+    device_op(DEV_RDOWN, line_a);
+    host_op(RD_SHARED, line_a);
+    device_op(DEV_RDOWN, line_a);
+    host_op(RD_OWN, line_a);
+    host_op(EVICT, line_a);
+    host_op(RD_SHARED, line_a);
+    host_op(EVICT, line_a);
+
+    // misses with no metadata
+    line_c = make_line(3, 12, 'h101);
+    device_op(DEV_READ, line_c);
+    device_op(DEV_WRITE, line_c);
+    device_op(DEV_RDOWN, line_c);
+
+    // a full set, PLRU touches, then victims and spills
+    for (int t = 0; t < 12; t++) fills.push_back(make_line(2, 9, 'h110 + t));
+    for (int t = 0; t < 8; t++) host_op((t % 3 == 0) ? RD_OWN : RD_SHARED, fills[t]);
+    host_op(RD_SHARED, fills[5]);
+    host_op(RD_SHARED, fills[2]);
+    host_op(RD_OWN, fills[6]);
+    for (int t = 8; t < 12; t++) host_op((t % 2 == 0) ? RD_OWN : RD_SHARED, fills[t]);
+
+    foreach (fills[t]) begin
+      if (model.tracked_state(fills[t]) == 2'd0 && model.meta_state(fills[t]) == 2'd1) spilled_shared.push_back(fills[t]);
+      if (model.tracked_state(fills[t]) == 2'd0 && model.meta_state(fills[t]) == 2'd2) spilled_exclusive.push_back(fills[t]);
+    end
+    note($sformatf("outcome_tables: %0d shared and %0d exclusive spills", spilled_shared.size(), spilled_exclusive.size()));
+    if (spilled_shared.size() < 2 || spilled_exclusive.size() < 1) fail("bench: the fills did not spill both states");
+
+    // refetched shared: read keeps the copy, write invalidates it
+    if (spilled_shared.size() >= 2) begin
+      device_op(DEV_READ, spilled_shared[0]);
+      device_op(DEV_WRITE, spilled_shared[0]);
+      host_op(EVICT, spilled_shared[1]);
+      device_op(DEV_READ, spilled_shared[1]);
+    end
+    // refetched exclusive
+    if (spilled_exclusive.size() >= 1) device_op(DEV_READ, spilled_exclusive[0]);
+    // unreadable metadata is taken as held
+    device_op(DEV_WRITE, make_line(3, 13, 'h120), 1);
+    device_op(DEV_READ, make_line(3, 13, 'h121), 1);
+
+    check_hit_bound = 1'b0;
+    note($sformatf("outcome_tables: worst uncontended host hit %0d cycles", worst_hit_latency));
+    close_case();
+  endtask
+
+  // device reads of shared lines end without a back-invalidate
+  task automatic case_dev_read_shared_hit();
+    bit [33:0] line_x;
+    bit [33:0] victim;
+    case_begin("dev_read_shared_hit");
+    clear_logs();
+    line_x = make_line(0, 20, 'h130);
+    host_op(RD_SHARED, line_x);
+    device_op(DEV_READ, line_x);
+    device_op(DEV_READ, line_x);
+    if (bi_count(line_x) != 0) fail("back-invalidate for a device read of a shared line");
+
+    for (int t = 0; t < 8; t++) host_op(RD_SHARED, make_line(0, 21, 'h140 + t));
+    victim = model.line_of(0, 21, model.set_victim(make_line(0, 21, 0)));
+    host_op(RD_SHARED, make_line(0, 21, 'h148));
+    device_op(DEV_READ, victim);
+    if (bi_count(victim) != 0) fail("back-invalidate for a device read of a spilled shared line");
+    if (host.state_of(victim) != 2'd1) fail("host lost its shared copy of the spilled line");
+    close_case();
+  endtask
+
+  task automatic case_error_responses();
+    case_begin("error_responses");
+    clear_logs();
+    void'(host.request(RD_SHARED, {12'h001, make_line(0, 1, 'h150)}));
+    void'(host.request(RD_OWN, {12'h800, make_line(1, 1, 'h151)}));
+    void'(host.request(EVICT, {12'h010, make_line(2, 1, 'h152)}));
+    void'(device.request(2'd3, {14'd0, make_line(3, 1, 'h153)}));
+    void'(device.request(DEV_READ, {14'h2000, make_line(0, 1, 'h154)}));
+    void'(device.request(DEV_WRITE, {14'h0001, make_line(1, 1, 'h155)}));
+    settle();
+    if (bi_log.size() != 0) fail("back-invalidate caused by a request answered Error");
+    if (host_log.size() != 3 || device_log.size() != 3) fail("missing Error responses");
+    close_case();
+  endtask
+
+  // Host RdOwn and device Read of one fresh line leave both ports in the same
+  // cycle. The device's code shows which port won the tie.
+  task automatic case_same_line_tie();
+    bit [33:0] line_x;
+    bit [15:0] host_tag;
+    bit [13:0] device_tag;
+    int winners[$];
+    int host_wins;
+    snoop_ref::result_t host_result;
+    snoop_ref::result_t device_result;
+    bit [31:0] host_data;
+    bit [15:0] device_data;
+    case_begin("same_line_tie");
+    host_wins = 0;
+    for (int i = 0; i < 8; i++) begin
+      clear_logs();
+      line_x = make_line(i % 4, 30 + i / 4, 'h200 + i);
+      host_tag = host.request(RD_OWN, {12'd0, line_x});
+      device_tag = device.request(DEV_READ, {14'd0, line_x});
+      wait_quiet();
+      if (host_log.size() != 1 || device_log.size() != 1) begin
+        fail("tie: a response is missing");
+        continue;
+      end
+      host_data = host_log[0].data;
+      device_data = device_log[0].data;
+      if (device_data[15:14] == 2'd1) begin
+        winners.push_back(0);
+        host_wins++;
+        host_result = model.host_lookup(RD_OWN, line_x);
+        device_result = model.device_lookup(DEV_READ, line_x);
+        if (bi_log.size() != 1 || bi_log[0].data[63:62] != 2'd1 || bi_log[0].data[61:60] != 2'd2 ||
+            bi_log[0].data[52:50] != device_result.way)
+          fail("tie won by the host: back-invalidate fields differ from the model");
+        model_update(line_x);
+      end else begin
+        winners.push_back(1);
+        device_result = model.device_lookup(DEV_READ, line_x);
+        foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+        device_result = model.device_refetch(DEV_READ, line_x, 2'd0);
+        host_result = model.host_lookup(RD_OWN, line_x);
+        if (device_data[15:14] != device_result.code) fail("tie won by the device: code differs from the model");
+        if (bi_log.size() != 0) fail("tie won by the device: unexpected back-invalidate");
+      end
+      if (host_data[31:30] != host_result.code || host_data[13:12] != host_result.prior || host_data[11] != host_result.hit)
+        fail($sformatf("tie: host response %h differs from the model", host_data));
+      check_meta();
+      if (i > 0 && winners[i] == winners[i - 1])
+        fail($sformatf("tie %0d won by the same port as tie %0d: priority did not alternate", i, i - 1));
+    end
+    note($sformatf("same_line_tie: host won %0d of 8 ties", host_wins));
+
+    // streams of same-line pairs, checked by the properties alone
+    logging = 1'b0;
+    line_x = make_line(1, 38, 'h240);
+    for (int i = 0; i < 16; i++) begin
+      void'(host.request(RD_OWN, {12'd0, line_x}));
+      void'(device.request(DEV_READ, {14'd0, line_x}));
+    end
+    for (int i = 0; i < 16; i++) begin
+      line_x = make_line(i % 4, 39, 'h250 + i);
+      void'(host.request(RD_OWN, {12'd0, line_x}));
+      void'(device.request(DEV_WRITE, {14'd0, line_x}));
+    end
+    wait_quiet(30000);
+    logging = 1'b1;
+    clear_logs();
+    close_case();
+  endtask
+
+  // A device write back-invalidates V, the PLRU victim of a full set. Before
+  // the acknowledgement the host asks for V again and misses on Y in the set.
+  task automatic case_bi_rerequest_same_set();
+    bit [33:0] line_v;
+    bit [33:0] line_y;
+    bit [15:0] tag_v;
+    bit [15:0] tag_y;
+    bit [13:0] tag_d;
+    int way_v;
+    snoop_ref::result_t result;
+    case_begin("bi_rerequest_same_set");
+    clear_logs();
+    for (int t = 0; t < 8; t++) host_op(RD_OWN, make_line(0, 40, 'h300 + t));
+    host_op(RD_SHARED, make_line(0, 40, 'h301));
+    host_op(RD_SHARED, make_line(0, 40, 'h306));
+    way_v = model.set_victim(make_line(0, 40, 0));
+    line_v = model.line_of(0, 40, way_v);
+    line_y = make_line(0, 40, 'h310);
+    note($sformatf("bi_rerequest_same_set: V is %s in way %0d", line_text(line_v), way_v));
+
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_v, tag_d, 0, 1'b0);
+    wait_bi(line_v, 600, "device write of V");
+    tag_v = host.request(RD_SHARED, {12'd0, line_v});
+    expect_host(RD_OWN, line_y, tag_y);
+    if (model.tracked_way(line_y) == way_v) fail("bench: the model gave V's way to Y");
+    wait_host(tag_y, 600, "host miss in the set of an open back-invalidate");
+    tick(200);
+    if (host_done(tag_v)) fail("re-request of V answered before the acknowledgement");
+    if (device_done(tag_d)) fail("device write answered before the acknowledgement");
+
+    host.hold_acks = 1'b0;
+    model_update(line_v);
+    result = model.host_lookup(RD_SHARED, line_v);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[tag_v] = result;
+    settle();
+    if (host_response_edge(tag_v) <= device_response_edge(tag_d))
+      fail("re-request of V granted before the device response transferred");
+    close_case();
+  endtask
+
+  // Every slice spills in the same few cycles, and a device access to the
+  // last victim follows at once: its refetch must see that spill.
+  task automatic case_spill_refetch_race();
+    int order[4];
+    bit [33:0] victim;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    int set;
+    case_begin("spill_refetch_race");
+    for (int round = 0; round < 3; round++) begin
+      clear_logs();
+      set = 60 + round;
+      for (int s = 0; s < 4; s++)
+        for (int t = 0; t < 8; t++) expect_host(RD_OWN, make_line(s, set, 'h400 + 16 * round + t), tag);
+      settle();
+      for (int k = 0; k < 4; k++) order[k] = (k + round + 1) % 4;
+      for (int k = 0; k < 4; k++) expect_host(RD_SHARED, make_line(order[k], set, 'h480 + 16 * round + k), tag);
+      victim = '0;
+      foreach (expected_meta[i]) if (expected_meta[i].line[1:0] == 2'(order[3])) victim = expected_meta[i].line;
+      while (host.queue.size() != 0) tick();
+      tick(round);
+      expect_device((round == 1) ? DEV_WRITE : DEV_READ, victim, device_tag);
+      settle();
+      if (bi_count(victim) != 1) fail($sformatf("round %0d: the refetch of %s missed its spill", round, line_text(victim)));
+    end
+    close_case();
+  endtask
+
+  // the host sends a request for X after taking BI(X) and before acknowledging
+  task automatic case_request_under_bi();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    snoop_ref::result_t result;
+    case_begin("request_under_bi");
+    clear_logs();
+    line_x = make_line(3, 70, 'h500);
+    host_op(RD_OWN, line_x);
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
+    wait_bi(line_x, 600, "device write of X");
+    tag_h = host.request(RD_SHARED, {12'd0, line_x});
+    tick(150);
+    if (host_done(tag_h)) fail("request to a line under back-invalidate answered before the acknowledgement");
+    host.hold_acks = 1'b0;
+    model_update(line_x);
+    result = model.host_lookup(RD_SHARED, line_x);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[tag_h] = result;
+    settle();
+    if (host_response_edge(tag_h) <= device_response_edge(tag_d))
+      fail("host granted X before the device response transferred");
+    close_case();
+  endtask
+
+  // a grant waits on host_rsp_ready while a device write to its line arrives
+  task automatic case_grant_before_bi();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    int waited;
+    bit early;
+    case_begin("grant_before_bi");
+    clear_logs();
+    line_x = make_line(1, 80, 'h520);
+    host_rsp_hold = 1'b1;
+    expect_host(RD_OWN, line_x, tag_h);
+    waited = 0;
+    while (!(host_rsp_valid && host_rsp_data[29:14] == tag_h) && waited < 300) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 300) fail("grant never offered");
+    expect_device(DEV_WRITE, line_x, tag_d);
+    early = 1'b0;
+    repeat (120) begin
+      tick();
+      if (host_bi_valid && host_bi_data[33:0] == line_x) early = 1'b1;
+    end
+    if (early) fail("back-invalidate offered while the grant for its line waited");
+    host_rsp_hold = 1'b0;
+    settle();
+    if (bi_edge(line_x) <= host_response_edge(tag_h)) fail("back-invalidate reached the host before the grant");
+    close_case();
+  endtask
+
+  // a device response waits on dev_rsp_ready while the host asks for its line
+  task automatic case_dev_rsp_before_grant();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    int waited;
+    case_begin("dev_rsp_before_grant");
+    clear_logs();
+    line_x = make_line(2, 90, 'h540);
+    dev_rsp_hold = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d);
+    waited = 0;
+    while (!(dev_rsp_valid && dev_rsp_data[13:0] == tag_d) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 400) fail("device response never offered");
+    expect_host(RD_OWN, line_x, tag_h);
+    tick(150);
+    if (host_done(tag_h)) fail("host granted while the device response for its line waited");
+    dev_rsp_hold = 1'b0;
+    settle();
+    if (host_response_edge(tag_h) <= device_response_edge(tag_d))
+      fail("host granted before the device response transferred");
+    close_case();
+  endtask
+
+  task automatic case_protocol_errors();
+    bit [33:0] line_x;
+    bit [13:0] tag_d;
+    bit [6:0] id;
+    case_begin("protocol_errors");
+    clear_logs();
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "protocol_error before the case");
+
+    host.raw_ack({2'd3, 9'd0, 7'h7F, 12'd0, 34'h0});
+    tick(40);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "BIAck naming no back-invalidate");
+    reg_write(REG_CONTROL, 32'h4);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "protocol_error after its clear");
+
+    // malformed acknowledgements of an open back-invalidate are ignored
+    line_x = make_line(1, 95, 'h560);
+    host_op(RD_OWN, line_x);
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
+    wait_bi(line_x, 600, "device write of X");
+    id = bi_log[bi_log.size() - 1].data[59:53];
+    host.raw_ack({2'd3, 9'h001, id, 12'd0, line_x});
+    host.raw_ack({2'd3, 9'd0, id, 12'd0, line_x ^ 34'h400});
+    tick(150);
+    if (device_done(tag_d)) fail("a malformed BIAck completed the back-invalidate");
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "malformed BIAck");
+    host.hold_acks = 1'b0;
+    model_update(line_x);
+    settle();
+    reg_write(REG_CONTROL, 32'h4);
+
+    // reserved metadata status is taken as unreadable
+    device_op(DEV_READ, make_line(1, 96, 'h561), 2);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "reserved metadata status");
+    reg_write(REG_CONTROL, 32'h4);
+    device_op(DEV_WRITE, make_line(1, 96, 'h562), 3);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "reserved metadata status 3");
+    reg_write(REG_CONTROL, 32'h4);
+
+    // a wrong seq is reported and the response still used
+    memory.next_bad_seq = 1'b1;
+    device_op(DEV_READ, make_line(1, 96, 'h563));
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "metadata response with a wrong seq");
+    reg_write(REG_CONTROL, 32'h4);
+
+    // unreadable is no protocol error
+    device_op(DEV_WRITE, make_line(1, 96, 'h564), 1);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "unreadable metadata status");
+    close_case();
+  endtask
+
+  task automatic case_bist_refused();
+    bit [33:0] line_x;
+    bit [13:0] tag_d;
+    bit [15:0] tag_h;
+    case_begin("bist_refused");
+    clear_logs();
+    line_x = make_line(2, 99, 'h580);
+    host_op(RD_OWN, line_x);
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
+    wait_bi(line_x, 600, "device write of X");
+    reg_write(REG_CONTROL, 32'h1);
+    expect_status_bit(STATUS_BIST_REFUSED, 1'b1, "BIST start with a back-invalidate open");
+    expect_status_bit(STATUS_BIST_BUSY, 1'b0, "BIST start with a back-invalidate open");
+    expect_status_bit(STATUS_BIST_DONE, 1'b0, "BIST start with a back-invalidate open");
+    expect_host(RD_SHARED, make_line(3, 99, 'h581), tag_h);
+    wait_host(tag_h, 600, "lookup after a refused BIST start");
+    host.hold_acks = 1'b0;
+    model_update(line_x);
+    settle();
+    reg_write(REG_CONTROL, 32'h8);
+    expect_status_bit(STATUS_BIST_REFUSED, 1'b0, "bist_refused after its clear");
+    expect_status_bit(STATUS_TRACKING_LOST, 1'b0, "tracking_lost after a refused BIST start");
+    close_case();
+  endtask
+
+  // SHARED-HIT STREAMS
+  longint plru_used[4][64];
+
+  function automatic bit line_free(bit [33:0] line);
+    return !host.line_busy(line) && !device.line_busy(line);
+  endfunction
+
+  function automatic bit plru_recent(bit [33:0] line);
+    return cycle - plru_used[line[1:0]][line[9:4]] < 16;
+  endfunction
+
+  // Fifteen back-invalidates are left open in slice 0 while both ports offer
+  // hits to every slice; the pending table is not on the hit path.
+  task automatic case_hits_with_full_pending();
+    bit [33:0] held_lines[$];
+    bit [33:0] pool_lines[$];
+    bit [33:0] line;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    longint host_start;
+    longint device_start;
+    real host_rate;
+    real device_rate;
+    int window;
+    case_begin("hits_with_full_pending");
+    clear_logs();
+    for (int set = 128; set < 192; set++)
+      for (int s = 0; s < 4; s++)
+        for (int t = 0; t < 2; t++) begin
+          line = make_line(s, set, 'h600 + t);
+          pool_lines.push_back(line);
+          expect_host(RD_SHARED, line, tag);
+        end
+    settle(20000);
+    for (int i = 0; i < 15; i++) begin
+      held_lines.push_back(make_line(0, 100 + i, 'h700));
+      expect_host(RD_OWN, held_lines[i], tag);
+    end
+    settle();
+
+    host.hold_acks = 1'b1;
+    foreach (held_lines[i]) expect_device(DEV_WRITE, held_lines[i], device_tag, 0, 1'b0);
+    foreach (held_lines[i]) wait_bi(held_lines[i], 3000, "back-invalidates that fill the pending table");
+    note($sformatf("hits_with_full_pending: %0d back-invalidates open in slice 0", host.acks.size()));
+
+    logging = 1'b0;
+    window = 2000;
+    host_start = host_requests;
+    device_start = device_requests;
+    repeat (window) begin
+      while (host.queue.size() < 2) begin
+        line = pool_lines[rng.range(0, pool_lines.size() - 1)];
+        if (line_free(line) && !plru_recent(line)) begin
+          plru_used[line[1:0]][line[9:4]] = cycle;
+          expect_host(RD_SHARED, line, tag);
+        end
+      end
+      while (device.queue.size() < 2) begin
+        line = pool_lines[rng.range(0, pool_lines.size() - 1)];
+        if (line_free(line)) expect_device(DEV_READ, line, device_tag);
+      end
+      tick();
+    end
+    host_rate = real'(host_requests - host_start) * 1000.0 / real'(window);
+    device_rate = real'(device_requests - device_start) * 1000.0 / real'(window);
+    note($sformatf("hits_with_full_pending: host %0.1f and device %0.1f lookups per 1000 cycles", host_rate, device_rate));
+    if (host_rate < 990.0 || device_rate < 990.0) fail("hits slowed by a nearly full pending table");
+    while (host.queue.size() != 0 || device.queue.size() != 0) tick();
+    tick(100);
+    logging = 1'b1;
+    host.hold_acks = 1'b0;
+    foreach (held_lines[i]) model_update(held_lines[i]);
+    settle(20000);
+    close_case();
+  endtask
+
+  // WORKLOAD
+  int     slice_order[2][4];
+  int     slice_position[2] = '{4, 4};
+  longint mix_host[4] = '{0, 0, 0, 0};
+  longint mix_device[3] = '{0, 0, 0};
+
+  function automatic int next_slice(int port, int first = 0);
+    int pick;
+    int swap;
+    int span;
+    span = 4 - first;
+    if (slice_position[port] >= span) begin
+      for (int i = 0; i < span; i++) slice_order[port][i] = first + i;
+      for (int i = span - 1; i > 0; i--) begin
+        pick = rng.range(0, i);
+        swap = slice_order[port][i];
+        slice_order[port][i] = slice_order[port][pick];
+        slice_order[port][pick] = swap;
+      end
+      slice_position[port] = 0;
+    end
+    return slice_order[port][slice_position[port]++];
+  endfunction
+
+  // mix: 98.5% RdShared hits, 0.5% RdOwn of shared lines, 0.5% Evict,
+  // 0.5% RdShared of lines not held (refills)
+  function automatic void workload_host_request(int first_slice);
+    bit [33:0] line;
+    int slice;
+    int roll;
+    int op;
+    bit [1:0] state;
+    slice = next_slice(0, first_slice);
+    roll = rng.range(0, 999);
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      line = make_line(slice, rng.range(0, 255), 'h100 + rng.range(0, 3));
+      if (!line_free(line) || plru_recent(line)) continue;
+      state = host.state_of(line);
+      op = -1;
+      if (roll < 5) begin
+        if (state != 2'd0) op = 2;
+      end else if (roll < 10) begin
+        if (state == 2'd1) op = 1;
+      end else if (roll < 15) begin
+        if (state == 2'd0) op = 3;
+      end else if (state != 2'd0 || attempt > 40) begin
+        op = 0;
+      end
+      if (op >= 0) begin
+        plru_used[slice][line[9:4]] = cycle;
+        mix_host[op]++;
+        void'(host.request((op == 3) ? RD_SHARED : 2'(op), {12'd0, line}));
+        return;
+      end
+    end
+  endfunction
+
+  // mix: 50% Read of host-shared lines, 49.7% Read or Write of lines the host
+  // never held (refetch, Done), 0.3% Write of a host-held line
+  function automatic void workload_device_request(int first_slice, int miss_slice, int per_mille_shared);
+    bit [33:0] line;
+    int slice;
+    int roll;
+    roll = rng.range(0, 999);
+    if (roll >= per_mille_shared + 3) begin
+      slice = (miss_slice >= 0) ? miss_slice : next_slice(1, first_slice);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        line = make_line(slice, rng.range(0, 255), 'h800 + rng.range(0, 63));
+        if (!device.line_busy(line)) begin
+          mix_device[1]++;
+          void'(device.request(rng.chance(500) ? DEV_READ : DEV_WRITE, {14'd0, line}));
+          return;
+        end
+      end
+      return;
+    end
+    slice = next_slice(1, first_slice);
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      line = make_line(slice, rng.range(0, 255), 'h100 + rng.range(0, 3));
+      if (!line_free(line)) continue;
+      if (roll < 3 && host.state_of(line) != 2'd0) begin
+        mix_device[2]++;
+        void'(device.request(DEV_WRITE, {14'd0, line}));
+        return;
+      end
+      if (roll >= 3 && host.state_of(line) == 2'd1) begin
+        mix_device[0]++;
+        void'(device.request(DEV_READ, {14'd0, line}));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic fill_host_lines(int first_slice, int tags);
+    int total;
+    int index;
+    int slices;
+    slices = 4 - first_slice;
+    total = slices * 256 * tags;
+    index = 0;
+    while (index < total) begin
+      while (host.queue.size() < 4 && index < total) begin
+        void'(host.request(RD_SHARED, {12'd0, make_line(first_slice + index % slices, (index / slices) % 256,
+                                                        'h100 + index / (slices * 256))}));
+        index++;
+      end
+      tick();
+    end
+    wait_quiet(40000);
+  endtask
+
+  task automatic test_workload();
+    longint host_start;
+    longint device_start;
+    longint bi_start;
+    longint meta_start;
+    int warm;
+    int window;
+    int hit_cycles;
+    real host_rate;
+    real device_rate;
+    real bi_percent;
+    real meta_rate;
+    memory.latency_low = 24;
+    memory.latency_high = 24;
+    start_up();
+    clear_tracking_lost();
+
+    case_begin("hit_latency");
+    check_hit_bound = 1'b1;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) host_op(RD_SHARED, make_line(s, 200 + i, 'h0FF));
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) host_op(RD_SHARED, make_line(s, 200 + i, 'h0FF));
+    check_hit_bound = 1'b0;
+    hit_cycles = worst_hit_latency;
+    case_end();
+
+    case_begin("workload");
+    logging = 1'b0;
+    fill_host_lines(0, 4);
+    warm = 1000;
+    window = 20000;
+    repeat (warm) begin
+      while (host.queue.size() < 2) workload_host_request(0);
+      while (device.queue.size() < 2) workload_device_request(0, -1, 500);
+      tick();
+    end
+    host_start = host_requests;
+    device_start = device_requests;
+    bi_start = bis_seen;
+    meta_start = meta_requests;
+    mix_host = '{0, 0, 0, 0};
+    mix_device = '{0, 0, 0};
+    repeat (window) begin
+      while (host.queue.size() < 2) workload_host_request(0);
+      while (device.queue.size() < 2) workload_device_request(0, -1, 500);
+      tick();
+    end
+    host_rate = real'(host_requests - host_start) * 1000.0 / real'(window);
+    device_rate = real'(device_requests - device_start) * 1000.0 / real'(window);
+    bi_percent = real'(bis_seen - bi_start) * 100.0 / real'(window);
+    meta_rate = real'(meta_requests - meta_start) / real'(window);
+    wait_quiet(40000);
+
+    $display("WORKLOAD memory latency %0d cycles, %0d-cycle window after a fill of 4096 host lines and %0d cycles of warm-up",
+             memory.latency_low, window, warm);
+    $display("WORKLOAD host offers a request every cycle: RdShared hits %0d, RdOwn of shared lines %0d, Evict %0d, RdShared refills %0d",
+             mix_host[0], mix_host[1], mix_host[2], mix_host[3]);
+    $display("WORKLOAD device offers a request every cycle: Read of host-shared lines %0d, misses on lines the host never held %0d, Write of host-held lines %0d",
+             mix_device[0], mix_device[1], mix_device[2]);
+    $display("WORKLOAD lines spread evenly over the four slices; no line, and no PLRU word within 16 cycles, is offered twice while open");
+    $display("WORKLOAD back-invalidates %0.3f%% of cycles (limit 0.5%%), metadata requests %0.3f a cycle (limit 0.8)",
+             bi_percent, meta_rate);
+    if (bi_percent >= 0.5) fail("workload outside its definition: back-invalidates at 0.5% of cycles or more");
+    if (meta_rate >= 0.8) fail("workload outside its definition: 0.8 metadata requests a cycle or more");
+    $display("FIGURE host_lookups_per_kcycle %0.1f", host_rate);
+    $display("FIGURE device_lookups_per_kcycle %0.1f", device_rate);
+    $display("FIGURE host_hit_cycles %0d", hit_cycles);
+    if (host_rate < 990.0) fail("host lookups under 990 per 1000 cycles");
+    if (device_rate < 990.0) fail("device lookups under 990 per 1000 cycles");
+    if (hit_cycles == 0) fail("no host hit was measured");
+
+    // ownership probe: device writes to lines that the host holds
+    for (int i = 0; i < 64; i++) begin
+      bit [33:0] line;
+      line = make_line(i % 4, rng.range(0, 255), 'h100 + rng.range(0, 3));
+      if (host.state_of(line) != 2'd0) void'(device.request(DEV_WRITE, {14'd0, line}));
+    end
+    wait_quiet(20000);
+    case_end();
+  endtask
+
+  // HOT SLICE
+  task automatic test_hotslice();
+    longint host_start[4];
+    longint device_start[4];
+    longint done_start[4];
+    int window;
+    real rate;
+    memory.latency_low = 24;
+    memory.latency_high = 24;
+    start_up();
+    clear_tracking_lost();
+    case_begin("hotslice");
+    logging = 1'b0;
+    fill_host_lines(1, 2);
+    repeat (1000) begin
+      while (host.queue.size() < 2) workload_host_request(1);
+      while (device.queue.size() < 2) workload_device_request(1, 0, 497);
+      tick();
+    end
+    window = 10000;
+    for (int s = 0; s < 4; s++) begin
+      host_start[s] = host_by_slice[s];
+      device_start[s] = device_by_slice[s];
+      done_start[s] = device_done_by_slice[s];
+    end
+    repeat (window) begin
+      while (host.queue.size() < 2) workload_host_request(1);
+      while (device.queue.size() < 2) workload_device_request(1, 0, 497);
+      tick();
+    end
+    $display("HOTSLICE device misses all on slice 0 (half the device requests, memory latency %0d cycles); host hits and device shared reads on slices 1 to 3",
+             memory.latency_low);
+    for (int s = 0; s < 4; s++) begin
+      rate = real'(device_by_slice[s] - device_start[s]) * 1000.0 / real'(window);
+      $display("HOTSLICE slice %0d: host %0.1f, device %0.1f lookups per 1000 cycles, device responses %0.1f", s,
+               real'(host_by_slice[s] - host_start[s]) * 1000.0 / real'(window), rate,
+               real'(device_done_by_slice[s] - done_start[s]) * 1000.0 / real'(window));
+      if (device_by_slice[s] == device_start[s]) fail($sformatf("no device lookup reached slice %0d", s));
+      if (s > 0 && host_by_slice[s] == host_start[s]) fail($sformatf("no host lookup reached slice %0d", s));
+    end
+    $display("HOTSLICE host total %0.1f per 1000 cycles",
+             real'(host_by_slice[1] + host_by_slice[2] + host_by_slice[3] - host_start[1] - host_start[2] - host_start[3]) * 1000.0 / real'(window));
+    wait_quiet(60000);
+    case_end();
+  endtask
+
+  // BIST
+  function automatic int fault_bit_of(string name);
+    int slice;
+    int macro;
+    slice = -1;
+    macro = -1;
+    for (int i = 0; i + 5 < name.len(); i++) begin
+      if (name.substr(i, i + 4) == "slice" && name.getc(i + 5) >= "0" && name.getc(i + 5) <= "3")
+        slice = int'(name.getc(i + 5)) - 48;
+    end
+    // tag macro number right after "tag", or after "tag[" in a generate name
+    for (int i = 0; i + 3 < name.len(); i++) begin
+      if (name.substr(i, i + 2) == "tag" && name.getc(i + 3) >= "0" && name.getc(i + 3) <= "3")
+        macro = int'(name.getc(i + 3)) - 48;
+      if (i + 4 < name.len() && name.substr(i, i + 3) == "tag[" && name.getc(i + 4) >= "0" && name.getc(i + 4) <= "3")
+        macro = int'(name.getc(i + 4)) - 48;
+    end
+    for (int i = 0; i + 3 < name.len(); i++) if (name.substr(i, i + 3) == "plru") macro = 4;
+    for (int i = 0; i + 4 < name.len(); i++) if (name.substr(i, i + 4) == "spill") return 20;
+    for (int i = 0; i + 6 < name.len(); i++) if (name.substr(i, i + 6) == "refetch") return 21;
+    if (slice < 0 || macro < 0) return -1;
+    return 5 * slice + macro;
+  endfunction
+
+  task automatic test_bist(bit fault);
+    string fault_name;
+    int fault_bit;
+    int value;
+    bit [31:0] data;
+    bit [31:0] expected_fail;
+    bit [33:0] line_a;
+    bit [33:0] line_b;
+    bit [33:0] line_e;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    longint write_edge;
+    longint read_edge;
+    longint last_busy_edge;
+    longint done_edge;
+    longint bist_cycles;
+    bit first_poll;
+    int polls;
+    device_log_t entry;
+
+    fault_bit = -1;
+    if (fault) begin
+      if (!$value$plusargs("bist_fault=%s", fault_name)) fail("bist_fault run without +bist_fault=NAME");
+      fault_bit = fault_bit_of(fault_name);
+      if ($value$plusargs("bist_fault_bit=%d", value)) fault_bit = value;
+      if (fault_bit < 0 || fault_bit > 21) fail($sformatf("no BIST_FAIL bit for fault %s", fault_name));
+      note($sformatf("BIST with a stuck bit in %s, BIST_FAIL bit %0d", fault_name, fault_bit));
+    end
+    expected_fail = (fault_bit >= 0) ? (32'd1 << fault_bit) : 32'd0;
+
+    start_up();
+    clear_tracking_lost();
+    case_begin("bist_credits_held");
+    clear_logs();
+    line_a = make_line(0, 7, 'hB00);
+    line_b = make_line(1, 8, 'hB01);
+    line_e = make_line(3, 9, 'hB02);
+    host_op(RD_OWN, line_a);
+    host_op(RD_SHARED, line_b);
+    host_op(RD_OWN, line_e);
+    if (host.credits != 8) fail($sformatf("host holds %0d credits before BIST, expected 8", host.credits));
+
+    meta_seq_known = 1'b0;
+    write_edge = cycle;
+    reg_write(REG_CONTROL, 32'h1);
+    bist_window = 1'b1;
+    model.bist_done();
+
+    // requests on held credits and a device request, all served after BIST
+    tick(50);
+    expect_host(RD_SHARED, make_line(0, 10, 'hB03), tag);
+    expect_host(RD_OWN, line_a, tag);
+    expect_host(RD_SHARED, make_line(3, 11, 'hB04), tag);
+    expect_device(DEV_READ, line_e, device_tag);
+
+    first_poll = 1'b1;
+    polls = 0;
+    last_busy_edge = cycle;
+    done_edge = 0;
+    while (done_edge == 0) begin
+      read_edge = cycle;
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (first_poll) begin
+        if (!data[STATUS_BIST_BUSY] || data[STATUS_BIST_DONE]) fail($sformatf("STATUS %h right after the BIST start", data));
+        if (data[STATUS_BIST_REFUSED]) fail("BIST start refused while idle");
+        first_poll = 1'b0;
+      end
+      if (data[STATUS_BIST_DONE]) done_edge = cycle;
+      else last_busy_edge = read_edge;
+      if (cycle - write_edge > 9000) begin
+        fail("BIST did not end within 9000 cycles");
+        break;
+      end
+    end
+    bist_window = 1'b0;
+    bist_cycles = done_edge - write_edge;
+    $display("BIST done seen after %0d cycles (%0d polls); the count runs from the write's start to the end of the first read that saw bist_done, so it bounds the march from above",
+             bist_cycles, polls);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (bist_cycles > 6000) fail($sformatf("BIST took %0d cycles, bound 6000", bist_cycles));
+    if (data[STATUS_BIST_BUSY]) fail("bist_busy still set with bist_done");
+    if (data[STATUS_BIST_PASS] != !fault) fail($sformatf("bist_pass %0d", data[STATUS_BIST_PASS]));
+    if (!data[STATUS_TRACKING_LOST]) fail("tracking_lost clear after BIST");
+    expect_register(REG_BIST_FAIL, 32'h003F_FFFF, expected_fail, "BIST_FAIL");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after BIST");
+
+    settle(20000);
+    foreach (device_log[i]) begin
+      entry = device_log[i];
+      if (entry.data[13:0] == device_tag && entry.accepted < last_busy_edge + 256)
+        fail("device request accepted before the initialization after BIST could have ended");
+    end
+    if (host.credits != 8) fail($sformatf("host holds %0d credits after BIST, expected 8", host.credits));
+    case_end();
+
+    case_begin("traffic_after_bist");
+    flush_host_with_model();
+    clear_tracking_lost();
+    build_pool(3, 24, 2, 10, 'hB40);
+    if (fault) begin
+      foreach (pool[i]) if (pool[i][1:0] == 2'd2) pool[i][1:0] = 2'd1;
+    end
+    repeat (40) random_exact_op();
+    case_end();
+  endtask
+
+  // ECC
+  task automatic inject(int slice, int macro, bit double_error, int bit_a, int bit_b);
+    reg_write(REG_ERR_INJECT, {14'd0, 6'(bit_b), 6'(bit_a), 2'(macro), 2'(slice), double_error, 1'b1});
+    model.arm_injection(2'(slice), 2'(macro), double_error, 6'(bit_a), 6'(bit_b));
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h1, "ERR_INJECT arm before the tag write");
+  endtask
+
+  task automatic expect_counters(string what);
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'(model.corrected_count), {what, ": ECC_CORRECTED"});
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'(model.uncorrectable_count), {what, ": ECC_UNCORRECTABLE"});
+  endtask
+
+  task automatic test_ecc();
+    bit [33:0] line;
+    start_up();
+    clear_tracking_lost();
+
+    case_begin("ecc_single");
+    clear_logs();
+    expect_counters("after reset");
+    line = make_line(1, 10, 'hC00);
+    inject(1, 0, 1'b0, 5, 0);
+    host_op(RD_OWN, line);
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT arm after the tag write");
+    host_op(RD_SHARED, line);
+    host_op(RD_SHARED, line);
+    expect_counters("tag bit");
+
+    line = make_line(1, 11, 'hC01);
+    inject(1, 0, 1'b0, 24, 0);
+    host_op(RD_OWN, line);
+    device_op(DEV_READ, line);
+    expect_counters("state bit, found by a device lookup");
+
+    line = make_line(1, 12, 'hC02);
+    inject(1, 0, 1'b0, 30, 0);
+    host_op(RD_SHARED, line);
+    host_op(RD_SHARED, line);
+    expect_counters("check bit");
+
+    host_op(RD_SHARED, make_line(1, 13, 'hC03));
+    host_op(RD_SHARED, make_line(1, 13, 'hC04));
+    inject(1, 1, 1'b0, 40, 0);
+    host_op(RD_SHARED, make_line(1, 13, 'hC05));
+    host_op(RD_SHARED, make_line(1, 13, 'hC03));
+    expect_counters("partner way of the written word");
+    case_end();
+
+    case_begin("ecc_double_poison");
+    clear_logs();
+    line = make_line(1, 20, 'hC10);
+    inject(1, 0, 1'b1, 3, 17);
+    host_op(RD_OWN, line);
+    device_op(DEV_READ, line);
+    expect_counters("double error found by a device lookup");
+    device_op(DEV_READ, make_line(1, 20, 'hC11));
+    host_op(RD_SHARED, make_line(1, 20, 'hC11));
+    device_op(DEV_WRITE, make_line(1, 20, 'hC11));
+    host_op(RD_SHARED, make_line(1, 20, 'hC11));
+    host_op(RD_OWN, make_line(1, 20, 'hC12));
+    reg_write(REG_POISON_CLEAR, {22'd0, 2'd1, 8'd20});
+    model.poison_clear(1, 20);
+    device_op(DEV_READ, make_line(1, 20, 'hC13));
+    device_op(DEV_READ, make_line(1, 20, 'hC11));
+
+    for (int t = 0; t < 4; t++) host_op(RD_SHARED, make_line(1, 21, 'hC20 + t));
+    inject(1, 2, 1'b1, 1, 2);
+    host_op(RD_SHARED, make_line(1, 21, 'hC24));
+    host_op(RD_SHARED, make_line(1, 21, 'hC24));
+    expect_counters("double error found by a host lookup");
+    device_op(DEV_READ, make_line(1, 21, 'hC20));
+    device_op(DEV_READ, make_line(1, 21, 'hC21));
+    reg_write(REG_POISON_CLEAR, {22'd0, 2'd1, 8'd21});
+    model.poison_clear(1, 21);
+    device_op(DEV_READ, make_line(1, 21, 'hC21));
+    device_op(DEV_READ, make_line(1, 21, 'hC30));
+    case_end();
+
+    case_begin("ecc_counters");
+    expect_counters("before the clear");
+    reg_write(REG_ECC_CORRECTED, 32'h0);
+    reg_write(REG_ECC_UNCORR, 32'h0);
+    model.corrected_count = 0;
+    model.uncorrectable_count = 0;
+    expect_counters("after the clear");
+    line = make_line(2, 30, 'hC40);
+    inject(2, 3, 1'b0, 63, 0);
+    for (int t = 0; t < 7; t++) host_op(RD_SHARED, make_line(2, 30, 'hC40 + t));
+    expect_counters("slice 2 macro 3");
+    case_end();
+  endtask
+
+  // RANDOM
+  task automatic random_exact_op();
+    bit [33:0] line;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    int roll;
+    line = pool_line();
+    roll = rng.range(0, 999);
+    if (roll < 120 && host.state_of(line) != 2'd0) expect_host(EVICT, line, tag);
+    else if (roll < 330) expect_host(RD_OWN, line, tag);
+    else if (roll < 550) expect_host(RD_SHARED, line, tag);
+    else if (roll < 780) expect_device(DEV_READ, line, device_tag, rng.chance(30) ? 1 : 0);
+    else if (roll < 900) expect_device(DEV_WRITE, line, device_tag, rng.chance(30) ? 1 : 0);
+    else expect_device(DEV_RDOWN, line, device_tag, rng.chance(30) ? 1 : 0);
+    settle();
+  endtask
+
+  task automatic test_random();
+    memory.latency_low = 8;
+    memory.latency_high = 60;
+    host.ack_delay_low = 1;
+    host.ack_delay_high = 40;
+    start_up();
+    clear_tracking_lost();
+    build_pool(2, 4, 3, 10, 'h900);
+
+    case_begin("random_exact");
+    set_back_pressure(700);
+    repeat (250) random_exact_op();
+    case_end();
+
+    case_begin("random_concurrent");
+    logging = 1'b0;
+    error_per_mille = 10;
+    random_traffic(5000);
+    error_per_mille = 0;
+    wait_quiet(30000);
+    logging = 1'b1;
+    case_end();
+
+    case_begin("random_ownership_sweep");
+    set_back_pressure(1000);
+    clear_logs();
+    sweep_pool_with_writes();
+    case_end();
+  endtask
+
+  // RESETS
+  real apb_transfer_ns = 0.0;
+
+  // length of an undisturbed core-register read, for the sweeps
+  task automatic measure_apb_transfer();
+    bit [31:0] data;
+    realtime start;
+    @(posedge pclk);
+    start = $realtime;
+    reg_read(REG_STATUS, data);
+    apb_transfer_ns = $realtime - start;
+    note($sformatf("a core-register read takes %0.1f ns (%0d pclk cycles)", apb_transfer_ns, $rtoi(apb_transfer_ns / 10.0)));
+  endtask
+
+  // Asserts the chosen resets a given time into a core-register access, then
+  // checks that the access ends as the specification says and that the
+  // crossing, the registers and the lookups all work afterwards.
+  task automatic reset_during_access(int step, bit core, bit apb);
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit write;
+    realtime fall_time;
+    realtime end_time;
+    real delay_ns;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    longint moved;
+    write = (step % 2) == 1;
+    moved = host_requests + device_requests;
+    delay_ns = 10.0 * step + 1.111 * (step % 9) + 0.3;
+    fall_time = 0;
+    fork
+      begin
+        apb_access(write, write ? REG_CONTROL : REG_STATUS, 32'h0, data, error, completed);
+        end_time = $realtime;
+      end
+      begin
+        @(posedge pclk);
+        #(delay_ns);
+        fall_time = $realtime;
+        if (core) rst_n = 1'b0;
+        if (apb) presetn = 1'b0;
+        if (core) model.core_reset();
+        #50.0;
+        if (core) rst_n = 1'b1;
+        if (apb) presetn = 1'b1;
+      end
+    join
+
+    if (apb) begin
+      if (completed && end_time > fall_time) fail($sformatf("step %0d: APB access completed under presetn", step));
+      if (completed && error) fail($sformatf("step %0d: access before presetn ended with pslverr", step));
+    end else begin
+      if (!completed) fail($sformatf("step %0d: access abandoned under rst_n alone", step));
+      if (completed && !error && end_time > fall_time + 40.0)
+        fail($sformatf("step %0d: access ended %0.1f ns into the core reset without pslverr", step, end_time - fall_time));
+      if (completed && error && !write && data != 32'd0)
+        fail($sformatf("step %0d: read under core reset returned %h", step, data));
+    end
+
+    // the first APB access starts on the first pclk edge after the release
+    reg_read(REG_ID, data);
+    if (data != ID_VALUE) fail($sformatf("step %0d: ID reads %h after the reset", step, data));
+    if (core) begin
+      sync_model_meta();
+      expect_host(RD_SHARED, make_line(step % 4, 240 + step / 4, 'hD00 + step), tag);
+      expect_device(DEV_WRITE, make_line((step + 1) % 4, 240 + step / 4, 'hD80 + step), device_tag);
+      wait_init();
+      expect_status_bit(STATUS_TRACKING_LOST, 1'b1, "tracking_lost after the core reset");
+    end
+    expect_status_bit(STATUS_INIT_DONE, 1'b1, "init_done after the reset");
+    if (core) settle();
+    else if (host_requests + device_requests - moved < 10) fail($sformatf("step %0d: lookups stopped under presetn alone", step));
+  endtask
+
+  task automatic sweep_resets(bit core, bit apb);
+    int steps;
+    measure_apb_transfer();
+    steps = $rtoi(apb_transfer_ns / 10.0) + 2;
+    for (int step = 0; step < steps; step++) reset_during_access(step, core, apb);
+  endtask
+
+  // Traffic runs, then the chosen resets hit at the minimum length; the
+  // first requests after them name lines the host held.
+  task automatic reset_mid_traffic(bit core, bit apb, bit [33:0] held_line, bit [33:0] new_line);
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    longint moved;
+    build_pool(2, 50, 2, 6, 'hA10);
+    logging = 1'b0;
+    traffic_stop = 1'b0;
+    fork
+      begin
+        repeat (800) begin
+          if (traffic_stop) break;
+          if (rst_n) begin
+            while (host.queue.size() < 3) random_host_request();
+            while (device.queue.size() < 2) random_device_request();
+          end
+          tick();
+        end
+      end
+      begin
+        tick(300);
+        moved = host_requests + device_requests;
+        // presetn alone lands in the middle of a core-register read
+        if (!core) begin
+          fork
+            apb_access(1'b0, REG_STATUS, 32'h0, data, error, completed);
+          join_none
+          @(posedge pclk);
+          @(posedge pclk);
+          #1.0;
+        end
+        if (core) begin
+          traffic_stop = 1'b1;
+          rst_n = 1'b0;
+          model.core_reset();
+        end
+        if (apb) presetn = 1'b0;
+        fork
+          begin
+            #50.0;
+            rst_n = 1'b1;
+            presetn = 1'b1;
+          end
+          begin
+            if (core) begin
+              // the neighbours drop what they had not sent; the first
+              // requests after the reset are the ones below
+              tick(2);
+              host.queue.delete();
+              device.queue.delete();
+              logging = 1'b1;
+              clear_logs();
+              sync_model_meta();
+              expect_host(RD_SHARED, new_line, tag);
+              expect_device(DEV_WRITE, held_line, device_tag);
+              if (!apb) begin
+                apb_access(1'b0, REG_STATUS, 32'h0, data, error, completed);
+                if (!completed || !error || data != 32'd0)
+                  fail($sformatf("STATUS read in core reset: completed %0d pslverr %0d data %h", completed, error, data));
+                reg_read(REG_ID, data);
+                if (data != ID_VALUE) fail($sformatf("ID reads %h in core reset", data));
+              end
+            end
+          end
+        join
+        if (!core && host_requests + device_requests - moved < 10) fail("lookups stopped under presetn alone");
+        // first pclk cycle after the release
+        reg_read(REG_ID, data);
+        if (data != ID_VALUE) fail($sformatf("ID reads %h after the reset", data));
+        if (core) begin
+          reg_write(REG_CONTROL, 32'h1);
+          expect_status_bit(STATUS_BIST_REFUSED, 1'b1, "BIST start before the initialization ended");
+          expect_status_bit(STATUS_BIST_BUSY, 1'b0, "BIST start before the initialization ended");
+          wait_init();
+          reg_write(REG_CONTROL, 32'h8);
+        end
+        expect_status_bit(STATUS_TRACKING_LOST, core, "tracking_lost after the reset");
+        tick(200);
+        traffic_stop = 1'b1;
+      end
+    join
+    settle(20000);
+    logging = 1'b1;
+    if (core) begin
+      foreach (device_log[i])
+        if (device_log[i].line[33:0] == held_line && device_log[i].accepted < release_edge + 256)
+          fail("device request accepted before the initialization could have ended");
+      if (bi_count(held_line) != 1) fail($sformatf("line %s held by the host was not back-invalidated after the reset", line_text(held_line)));
+    end
+    clear_logs();
+  endtask
+
+  task automatic test_reset_core();
+    bit [33:0] held;
+    start_up();
+    clear_tracking_lost();
+    case_begin("core_reset_held_line");
+    held = make_line(2, 33, 'hA00);
+    host_op(RD_OWN, held);
+    reset_mid_traffic(1'b1, 1'b0, held, make_line(1, 34, 'hA01));
+    flush_host_with_model();
+    clear_tracking_lost();
+    host_op(RD_OWN, make_line(2, 35, 'hA02));
+    device_op(DEV_READ, make_line(2, 35, 'hA02));
+    case_end();
+
+    case_begin("core_reset_sweep");
+    sweep_resets(1'b1, 1'b0);
+    case_end();
+  endtask
+
+  task automatic test_reset_apb();
+    start_up();
+    clear_tracking_lost();
+    case_begin("apb_reset_mid_traffic");
+    reset_mid_traffic(1'b0, 1'b1, '0, '0);
+    case_end();
+
+    case_begin("apb_reset_sweep");
+    traffic_stop = 1'b0;
+    build_pool(2, 50, 2, 6, 'hA10);
+    logging = 1'b0;
+    fork
+      begin
+        while (!traffic_stop) begin
+          while (host.queue.size() < 2) random_host_request();
+          while (device.queue.size() < 1) random_device_request();
+          tick();
+        end
+      end
+      begin
+        sweep_resets(1'b0, 1'b1);
+        traffic_stop = 1'b1;
+      end
+    join
+    wait_quiet(20000);
+    logging = 1'b1;
+    expect_status_bit(STATUS_TRACKING_LOST, 1'b0, "tracking_lost after APB resets alone");
+    case_end();
+
+    case_begin("apb_reset_ownership_sweep");
+    clear_logs();
+    sweep_pool_with_writes();
+    case_end();
+  endtask
+
+  task automatic test_reset_both();
+    bit [33:0] held;
+    // both resets from the first instant at their minimum length
+    case_begin("random_start");
+    start_up(50.0);
+    expect_status_bit(STATUS_TRACKING_LOST, 1'b1, "tracking_lost after the first reset");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the first reset");
+    clear_tracking_lost();
+    host_op(RD_SHARED, make_line(0, 3, 'hE00));
+    device_op(DEV_READ, make_line(0, 3, 'hE00));
+    case_end();
+
+    case_begin("both_resets_mid_traffic");
+    held = make_line(3, 33, 'hE10);
+    host_op(RD_OWN, held);
+    reset_mid_traffic(1'b1, 1'b1, held, make_line(0, 34, 'hE11));
+    case_end();
+
+    case_begin("both_resets_sweep");
+    sweep_resets(1'b1, 1'b1);
+    case_end();
+  endtask
+
+  // MAIN
+  initial begin
+    int value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    if ($value$plusargs("seed=%d", value)) seed = 64'(value);
+    if ($test$plusargs("trace")) trace = 1'b1;
+    rng = new(seed ^ 64'(test_name.len()));
+    model = new();
+    host = new(rng);
+    device = new();
+    memory = new(rng);
+    case_name = test_name;
+    bench_ready = 1'b1;
+    $display("RUN %s seed %0d clk period %0.3f ns pclk period 10 ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   test_workload();
+      "bist":       test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      "directed":   test_directed();
+      "ecc":        test_ecc();
+      "random":     test_random();
+      "hotslice":   test_hotslice();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+endmodule
