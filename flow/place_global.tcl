@@ -1,0 +1,38 @@
+source flow/kit.tcl
+open_stage 2_3_pdn
+
+# DENSITY
+# Cells may fill the free rows up to ten points over their own share of them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set density [expr {min(0.9, $cell_area / $row_area + 0.1)}]
+puts [format "Cells take %.1f%% of the rows; placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
+
+# FIRST PLACEMENT
+global_placement -skip_io -density $density
+
+# PORTS AND SCAN
+source flow/$::env(DESIGN)/pins.tcl
+buffer_ports
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 3_1_place_gp

@@ -1,0 +1,30 @@
+source flow/kit.tcl
+open_stage 2_2_scan
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows. M5 and M6 straps carry the supply across the block, and the M6
+# straps are the pins at which the top's M7 straps join it.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MEMORIES
+# Their supplies are M4 bars across the whole macro; the M5 straps pass over and drop vias onto them.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28} \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+save_stage 2_3_pdn
