@@ -26,7 +26,13 @@ tools/drop_port.py "$NETLIST" scan_out "$work/netlist/net.v"
 
 # JOB
 # The scan enable is held low, so every scan flop takes its functional input. With two clocks the rule on
-# pulses is off, and crossings go unchecked here.
+# pulses is off, and crossings go unchecked here. Where the reference holds an x (a don't-care of the
+# RTL, an undriven net or a full or parallel case), the netlist may take any value there.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/reference/findings.txt"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/reference/findings.txt" | sed 's/^/Reference finding: /'
+fi
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
 {
   echo "input_paths:"
@@ -36,7 +42,7 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
   echo "verilog_design2_top: '$DESIGN'"
   echo "liberty_files: [$(quoted $LIB_SLOW $MACRO_LIB_SLOW)]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(quoted $CLOCKS)]"
   echo "constants: {scan_en: 0}"
