@@ -125,6 +125,7 @@ build/%/stamps/place: build/%/3_1_place_gp.odb flow/kit.tcl flow/place_detail.tc
 	@$(stamp)
 build/%/3_2_place.odb: build/%/stamps/place
 	$(call run_stage,3_2_place,$(LAYOUT) flow/place_detail.tcl)
+	@grep -h "^CELLS" build/$*/logs/3_2_place.log > build/$*/reports/cells.txt
 
 # TIMING BY MODE
 build/%/stamps/timing: build/%/3_2_place.odb flow/kit.tcl flow/report_timing.tcl $$(call mode_sdcs,$$*) FORCE
