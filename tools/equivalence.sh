@@ -34,13 +34,14 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/reference/findings.t
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/reference/findings.txt" | sed 's/^/Reference finding: /'
 fi
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
+liberty=$(for library in $LIB_SLOW $MACRO_LIB_SLOW; do realpath "$library"; done)
 {
   echo "input_paths:"
   echo "  - ['reference/ref.v', 'reference/ref.v.boxes']"
   echo "  - ['netlist/net.v', 'reference/ref.v.boxes']"
   echo "verilog_design1_top: '$DESIGN'"
   echo "verilog_design2_top: '$DESIGN'"
-  echo "liberty_files: [$(quoted $LIB_SLOW $MACRO_LIB_SLOW)]"
+  echo "liberty_files: [$(quoted $liberty)]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
