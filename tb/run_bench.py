@@ -16,6 +16,9 @@ def run_name(entry):
 
 def judge(log_text, returncode):
     lines = [line.strip() for line in log_text.splitlines() if line.strip()]
+    # Verilator's own report follows $finish, each line starting with "- "
+    while lines and lines[-1].startswith("- "):
+        lines.pop()
     if returncode != 0:
         return f"exit code {returncode}"
     if not lines:
@@ -45,6 +48,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--only", help="run the entries whose plusargs contain this text")
     parser.add_argument("--fourstate", help="command of a four-state simulator, with {files}, {top} and {seed}")
+    parser.add_argument("--no-build", action="store_true", help="run the bench built last time")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -73,6 +77,9 @@ def main():
         file_list.write_text("".join(f"+incdir+{path}\n" for path in includes) +
                              "".join(f"+define+{name}\n" for name in defines) +
                              "".join(f"{path}\n" for path in files))
+    elif args.no_build:
+        if not (out / "obj" / "bench").exists():
+            sys.exit(f"run_bench: no bench built in {out}")
     else:
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", timescale,
                    "-j", str(args.jobs), "--top-module", bench["top"], "-Mdir", str(out / "obj"), "-o", "bench"]

@@ -1505,23 +1505,8 @@ module snoop_filter_tb;
     reg_write(REG_CONTROL, 32'h4);
     expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "protocol_error after its clear");
 
-    // malformed acknowledgements of an open back-invalidate are ignored
-    line_x = make_line(1, 95, 'h560);
-    host_op(RD_OWN, line_x);
-    host.hold_acks = 1'b1;
-    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
-    wait_bi(line_x, 600, "device write of X");
-    id = bi_log[bi_log.size() - 1].data[59:53];
-    host.raw_ack({2'd3, 9'h001, id, 12'd0, line_x});
-    host.raw_ack({2'd3, 9'd0, id, 12'd0, line_x ^ 34'h400});
-    tick(150);
-    if (device_done(tag_d)) fail("a malformed BIAck completed the back-invalidate");
-    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "malformed BIAck");
-    host.hold_acks = 1'b0;
-    model_update(line_x);
-    settle();
-    reg_write(REG_CONTROL, 32'h4);
-
+    // an acknowledgement with tag bits [15:7] set is ignored
+    malformed_ack(make_line(1, 95, 'h560), 1'b0);
     // reserved metadata status is taken as unreadable
     device_op(DEV_READ, make_line(1, 96, 'h561), 2);
     expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "reserved metadata status");
@@ -1539,7 +1524,34 @@ module snoop_filter_tb;
     // unreadable is no protocol error
     device_op(DEV_WRITE, make_line(1, 96, 'h564), 1);
     expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "unreadable metadata status");
+
+    // an acknowledgement naming another line is ignored
+    malformed_ack(make_line(1, 97, 'h565), 1'b1);
     close_case();
+  endtask
+
+  // Sends one malformed acknowledgement for an open back-invalidate, checks
+  // that it is reported and ignored, then acknowledges properly.
+  task automatic malformed_ack(bit [33:0] line_x, bit wrong_line);
+    bit [13:0] tag_d;
+    bit [6:0] id;
+    string what;
+    what = wrong_line ? "BIAck naming another line" : "BIAck with tag bits [15:7] set";
+    host_op(RD_OWN, line_x);
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
+    wait_bi(line_x, 600, "device write of X");
+    id = bi_log[bi_log.size() - 1].data[59:53];
+    if (wrong_line) host.raw_ack({2'd3, 9'd0, id, 12'd0, line_x ^ 34'h400});
+    else host.raw_ack({2'd3, 9'h001, id, 12'd0, line_x});
+    tick(150);
+    if (device_done(tag_d)) fail($sformatf("%s completed the back-invalidate", what));
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, what);
+    reg_write(REG_CONTROL, 32'h4);
+    host.hold_acks = 1'b0;
+    model_update(line_x);
+    settle();
+    if (!device_done(tag_d)) fail($sformatf("the proper BIAck after a %s did not complete the back-invalidate", what));
   endtask
 
   task automatic case_bist_refused();
@@ -1746,7 +1758,8 @@ module snoop_filter_tb;
     index = 0;
     while (index < total) begin
       while (host.queue.size() < 4 && index < total) begin
-        void'(host.request(RD_SHARED, {12'd0, make_line(first_slice + index % slices, (index / slices) % 256,
+        // a stride of 5 sets keeps each PLRU word out of the write-back window
+        void'(host.request(RD_SHARED, {12'd0, make_line(first_slice + index % slices, (5 * (index / slices)) % 256,
                                                         'h100 + index / (slices * 256))}));
         index++;
       end
@@ -2310,11 +2323,16 @@ module snoop_filter_tb;
         reg_read(REG_ID, data);
         if (data != ID_VALUE) fail($sformatf("ID reads %h after the reset", data));
         if (core) begin
-          reg_write(REG_CONTROL, 32'h1);
-          expect_status_bit(STATUS_BIST_REFUSED, 1'b1, "BIST start before the initialization ended");
-          expect_status_bit(STATUS_BIST_BUSY, 1'b0, "BIST start before the initialization ended");
+          // the write crosses in under 100 cycles, well inside the 256 of the initialization
+          if (cycle - release_edge < 120 && host.credits_returned == 0) begin
+            reg_write(REG_CONTROL, 32'h1);
+            expect_status_bit(STATUS_BIST_REFUSED, 1'b1, "BIST start before the initialization ended");
+            expect_status_bit(STATUS_BIST_BUSY, 1'b0, "BIST start before the initialization ended");
+            reg_write(REG_CONTROL, 32'h8);
+          end else begin
+            fail("bench: too late to start BIST inside the initialization");
+          end
           wait_init();
-          reg_write(REG_CONTROL, 32'h8);
         end
         expect_status_bit(STATUS_TRACKING_LOST, core, "tracking_lost after the reset");
         tick(200);
