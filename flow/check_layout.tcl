@@ -6,7 +6,8 @@ set tech [[ord::get_db] getTech]
 set faults {}
 
 # MACROS
-# Each macro is fixed in place, inside the core, on the manufacturing grid and clear of every other one.
+# Each macro is fixed in place, inside the core, on the manufacturing grid and clear of every other one,
+# and each of its signal pins lies on a routing track of its layer.
 set grid [expr {[$tech getManufacturingGrid] > 0 ? [$tech getManufacturingGrid] : 1}]
 set core [$block getCoreArea]
 set macros {}
@@ -23,6 +24,31 @@ foreach inst [$block getInsts] {
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend faults "macro $name is off the manufacturing grid"
+  }
+}
+set tracks {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set name [$layer getName]
+    if {![dict exists $tracks $name]} {
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        dict set tracks $name [lsort -integer -unique [$grid getGridY]]
+      } else {
+        dict set tracks $name [lsort -integer -unique [$grid getGridX]]
+      }
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[lsearch -sorted -integer [dict get $tracks $name] $centre] < 0} {
+      lappend faults "macro [$inst getName] has pin [[$iterm getMTerm] getName] off the $name tracks"
+    }
   }
 }
 for {set first 0} {$first < [llength $macros]} {incr first} {

@@ -9,6 +9,11 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# SUPPLY
+# With every cell on its row, each supply net must be one piece from the pins down to the rails.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
