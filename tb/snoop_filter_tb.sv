@@ -251,6 +251,7 @@ module snoop_filter_tb;
   function automatic void case_begin(string name);
     case_name = name;
     case_start_failures = failures;
+    printed_errors = 0;
     $display("CASE %s start [cycle %0d]", name, cycle);
   endfunction
 
@@ -1157,6 +1158,11 @@ module snoop_filter_tb;
     case_protocol_errors();
     case_bist_refused();
     case_hits_with_full_pending();
+    case_victims_all_held();
+    case_park_order();
+    case_evict_under_bi();
+    case_same_set_stream();
+    case_pending_overflow();
   endtask
 
   // every row of the host and device outcome tables, with the victim rules
@@ -1656,6 +1662,166 @@ module snoop_filter_tb;
     close_case();
   endtask
 
+  // Every way of a full set is held by an open back-invalidate, so a host
+  // miss in the set has no victim and must wait for an update.
+  task automatic case_victims_all_held();
+    bit [33:0] lines[$];
+    bit [15:0] tag;
+    bit [15:0] tag_y;
+    bit [13:0] device_tag;
+    bit [33:0] line_y;
+    bit [33:0] acked;
+    snoop_ref::result_t result;
+    case_begin("victims_all_held");
+    clear_logs();
+    for (int t = 0; t < 8; t++) begin
+      lines.push_back(make_line(3, 110, 'h720 + t));
+      expect_host(RD_OWN, lines[t], tag);
+    end
+    settle();
+    host.hold_acks = 1'b1;
+    foreach (lines[t]) expect_device(DEV_WRITE, lines[t], device_tag, 0, 1'b0);
+    foreach (lines[t]) wait_bi(lines[t], 2000, "back-invalidates of the whole set");
+    line_y = make_line(3, 110, 'h730);
+    tag_y = host.request(RD_SHARED, {12'd0, line_y});
+    tick(200);
+    if (host_done(tag_y)) fail("host miss answered while every way of its set was held");
+
+    // one acknowledgement frees one way, which the waiting miss then takes
+    host.hold_acks = 1'b0;
+    while (host.acks.size() > 7) tick();
+    host.hold_acks = 1'b1;
+    acked = lines[0];
+    foreach (lines[t]) begin
+      bit waiting;
+      waiting = 1'b0;
+      foreach (host.acks[i]) if (host.acks[i].line == lines[t]) waiting = 1'b1;
+      if (!waiting) acked = lines[t];
+    end
+    model_update(acked);
+    result = model.host_lookup(RD_SHARED, line_y);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[tag_y] = result;
+    wait_host(tag_y, 1000, "host miss after one update");
+    host.hold_acks = 1'b0;
+    foreach (lines[t]) if (lines[t] != acked) model_update(lines[t]);
+    settle();
+    close_case();
+  endtask
+
+  // Lookups parked behind one line are replayed in arrival order: a host
+  // RdOwn and then a device Read wait behind a back-invalidate.
+  task automatic case_park_order();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_first;
+    bit [13:0] tag_second;
+    snoop_ref::result_t result;
+    case_begin("park_order");
+    clear_logs();
+    line_x = make_line(1, 112, 'h740);
+    host_op(RD_OWN, line_x);
+    host.hold_acks = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_first, 0, 1'b0);
+    wait_bi(line_x, 600, "device write of X");
+    tag_h = host.request(RD_OWN, {12'd0, line_x});
+    tick(40);
+    tag_second = device.request(DEV_READ, {14'd0, line_x});
+    tick(60);
+    if (host_done(tag_h) || device_done(tag_second)) fail("a parked lookup was answered before the acknowledgement");
+    model_update(line_x);
+    result = model.host_lookup(RD_OWN, line_x);
+    host_expect[tag_h] = result;
+    result = model.device_lookup(DEV_READ, line_x);
+    device_expect[tag_second] = result;
+    model_update(line_x);
+    host.hold_acks = 1'b0;
+    settle();
+    if (!(device_response_edge(tag_first) < host_response_edge(tag_h) &&
+          host_response_edge(tag_h) < bi_edge_after(line_x, host_response_edge(tag_h))))
+      fail("parked lookups were not replayed in arrival order");
+    close_case();
+  endtask
+
+  function automatic longint bi_edge_after(bit [33:0] line, longint after);
+    foreach (bi_log[i]) if (bi_log[i].data[33:0] == line && bi_log[i].at > after) return bi_log[i].at;
+    return -1;
+  endfunction
+
+  // The host evicts X while BI(X) waits on host_bi_ready: the Evict parks
+  // and, replayed after the update, misses and clears the metadata again.
+  task automatic case_evict_under_bi();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    snoop_ref::result_t result;
+    int waited;
+    case_begin("evict_under_bi");
+    clear_logs();
+    line_x = make_line(2, 113, 'h750);
+    host_op(RD_OWN, line_x);
+    host_bi_hold = 1'b1;
+    expect_device(DEV_WRITE, line_x, tag_d, 0, 1'b0);
+    waited = 0;
+    while (!(host_bi_valid && host_bi_data[33:0] == line_x) && waited < 600) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 600) fail("back-invalidate never offered");
+    tag_h = host.request(EVICT, {12'd0, line_x});
+    tick(60);
+    if (host_done(tag_h)) fail("Evict answered before the back-invalidate was taken");
+    model_update(line_x);
+    result = model.host_lookup(EVICT, line_x);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[tag_h] = result;
+    host_bi_hold = 1'b0;
+    settle();
+    close_case();
+  endtask
+
+  // Back-to-back host lookups to one set and to the sets of one PLRU word:
+  // each must see the write-back of the one before it.
+  task automatic case_same_set_stream();
+    bit [15:0] tag;
+    bit [1:0] ops[$];
+    bit [33:0] lines[$];
+    case_begin("same_set_stream");
+    clear_logs();
+    for (int t = 0; t < 8; t++) begin
+      ops.push_back((t % 2 == 0) ? RD_OWN : RD_SHARED);
+      lines.push_back(make_line(2, 120, 'h760 + t));
+    end
+    ops.push_back(RD_SHARED); lines.push_back(make_line(2, 120, 'h763));
+    ops.push_back(RD_OWN);    lines.push_back(make_line(2, 120, 'h768));
+    ops.push_back(RD_SHARED); lines.push_back(make_line(2, 120, 'h769));
+    ops.push_back(EVICT);     lines.push_back(make_line(2, 120, 'h765));
+    ops.push_back(RD_SHARED); lines.push_back(make_line(2, 120, 'h76A));
+    ops.push_back(RD_OWN);    lines.push_back(make_line(2, 120, 'h760));
+    ops.push_back(RD_SHARED); lines.push_back(make_line(2, 120, 'h76B));
+    for (int i = 0; i < 24; i++) begin
+      ops.push_back((i % 3 == 0) ? RD_OWN : RD_SHARED);
+      lines.push_back(make_line(2, 124 + i % 4, 'h770 + i / 4));
+    end
+    foreach (ops[i]) begin
+      if (ops[i] == EVICT && host.state_of(lines[i]) == 2'd0) ops[i] = RD_SHARED;
+      expect_host(ops[i], lines[i], tag);
+    end
+    settle();
+    close_case();
+  endtask
+
+  // Forty device misses to one slice at full rate: the pending table fills,
+  // the rest wait in the retry buffer, and every one ends as Done.
+  task automatic case_pending_overflow();
+    bit [13:0] device_tag;
+    case_begin("pending_overflow");
+    clear_logs();
+    for (int i = 0; i < 40; i++) expect_device((i % 3 == 0) ? DEV_WRITE : DEV_READ, make_line(0, 150 + i, 'h780), device_tag);
+    settle(8000);
+    close_case();
+  endtask
+
   // WORKLOAD
   int     slice_order[2][4];
   int     slice_position[2] = '{4, 4};
@@ -1938,6 +2104,8 @@ module snoop_filter_tb;
     longint bist_cycles;
     bit first_poll;
     int polls;
+    int fault_slice;
+    int good_slices[$];
     device_log_t entry;
 
     fault_bit = -1;
@@ -1950,13 +2118,17 @@ module snoop_filter_tb;
     end
     expected_fail = (fault_bit >= 0) ? (32'd1 << fault_bit) : 32'd0;
 
+    // lookups stay off a faulty slice, whose macro keeps its stuck bit after BIST
+    fault_slice = (fault_bit >= 0 && fault_bit < 20) ? fault_bit / 5 : -1;
+    for (int s = 0; s < 4; s++) if (s != fault_slice) good_slices.push_back(s);
+
     start_up();
     clear_tracking_lost();
     case_begin("bist_credits_held");
     clear_logs();
-    line_a = make_line(0, 7, 'hB00);
-    line_b = make_line(1, 8, 'hB01);
-    line_e = make_line(3, 9, 'hB02);
+    line_a = make_line(good_slices[0], 7, 'hB00);
+    line_b = make_line(good_slices[1], 8, 'hB01);
+    line_e = make_line(good_slices[2], 9, 'hB02);
     host_op(RD_OWN, line_a);
     host_op(RD_SHARED, line_b);
     host_op(RD_OWN, line_e);
@@ -1970,10 +2142,11 @@ module snoop_filter_tb;
 
     // requests on held credits and a device request, all served after BIST
     tick(50);
-    expect_host(RD_SHARED, make_line(0, 10, 'hB03), tag);
+    expect_host(RD_SHARED, make_line(good_slices[0], 10, 'hB03), tag);
     expect_host(RD_OWN, line_a, tag);
-    expect_host(RD_SHARED, make_line(3, 11, 'hB04), tag);
-    expect_device(DEV_READ, line_e, device_tag);
+    expect_host(RD_SHARED, make_line(good_slices[2], 11, 'hB04), tag);
+    // its back-invalidate ends in a WriteClear, which a faulty queue would corrupt
+    if (!(fault && fault_slice < 0)) expect_device(DEV_READ, line_e, device_tag);
 
     first_poll = 1'b1;
     polls = 0;
@@ -2017,13 +2190,18 @@ module snoop_filter_tb;
     case_end();
 
     case_begin("traffic_after_bist");
-    flush_host_with_model();
-    clear_tracking_lost();
-    build_pool(3, 24, 2, 10, 'hB40);
-    if (fault) begin
-      foreach (pool[i]) if (pool[i][1:0] == 2'd2) pool[i][1:0] = 2'd1;
+    if (fault && fault_slice < 0) begin
+      // a stuck bit in a queue macro would corrupt the metadata traffic
+      note("traffic after BIST not run: the faulty macro is a queue of the top");
+    end else begin
+      flush_host_with_model();
+      clear_tracking_lost();
+      pool.delete();
+      foreach (good_slices[i])
+        for (int set = 24; set < 26; set++)
+          for (int t = 0; t < 10; t++) pool.push_back(make_line(good_slices[i], set, 'hB40 + t));
+      repeat (40) random_exact_op();
     end
-    repeat (40) random_exact_op();
     case_end();
   endtask
 
