@@ -7,6 +7,8 @@
     "rtl/mem/tag_ram.sv",
     "rtl/mem/plru_ram.sv",
     "rtl/bist/bist_ctrl.sv",
+    "rtl/regs/apb_regs.sv",
+    "rtl/regs/core_regs.sv",
     "rtl/slice/slice_ecc_enc.sv",
     "rtl/slice/slice_ecc_dec.sv",
     "rtl/slice/slice_plru.sv",

@@ -35,6 +35,8 @@
       "rtl/common/sync_2ff.sv",
       "rtl/mem/queue_ram.sv",
       "rtl/bist/bist_ctrl.sv",
+      "rtl/regs/apb_regs.sv",
+      "rtl/regs/core_regs.sv",
       "rtl/top/top_rr_arbiter.sv",
       "rtl/top/top_out_stage.sv",
       "rtl/top/top_rx_fifo.sv",

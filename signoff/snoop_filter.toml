@@ -77,6 +77,40 @@ from = ["cross_addr", "cross_write", "cross_wdata", "cross_rdata", "cross_err"]
 reason = "held words of the APB handshake, stable while the other side samples them under the synchronized request or acknowledge"
 
 # BUDGETS
+# The specification gives the functional ports' budgets for func and bist.
+# In shift the tester drives them with the same budgets, drivers and loads.
+[[timing.port]]
+name = ["host_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["dev_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["meta_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # The scan ports are ours to set: a fifth of the clk period for the tester.
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
@@ -84,6 +118,11 @@ input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Clocks and resets take the same driver as the data pins.
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_R"
 
 [timing]
 max_delay_ns = 5.0

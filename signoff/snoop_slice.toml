@@ -70,6 +70,11 @@ output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The clock takes the same driver as the data pins.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # POWER
 [power]
 workload = "test=workload"
