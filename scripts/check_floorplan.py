@@ -67,6 +67,11 @@ def check_settings(report, level, flow_mk, floorplan_tcl):
         utilization = float(setting(floorplan_tcl, r"^\s*set\s+utilization\s+([\d.]+)\s*$", "utilization"))
         report.item("settings/utilization", abs(utilization - UTILIZATION) < 1e-9,
                     f"floorplan utilization {utilization}, target {UTILIZATION}")
+    else:
+        channel = float(setting(floorplan_tcl, r"^\s*set\s+channel\s+([\d.]+)\s*$", "channel"))
+        report.item("settings/channel", channel <= CHANNEL_MAX_UM, f"floorplan channel {channel} um, at most {CHANNEL_MAX_UM}")
+        aspect = float(setting(floorplan_tcl, r"^\s*set\s+aspect\s+([\d.]+)\s*$", "aspect"))
+        report.item("settings/aspect", abs(aspect * ASPECT[level] - 1) < 1e-9, f"floorplan aspect {aspect}, target 1.3")
     return halo
 
 
@@ -277,21 +282,22 @@ class Netlist:
         return [self.net_of[(owner, pin)] for pin, spec in master.pins.items()
                 if spec.direction == "OUTPUT" and (owner, pin) in self.net_of]
 
-    def next_stops(self, net, depth=8):
+    def next_stops(self, net, depth=200):
         """Scan inputs, block pins and scan-out ports that a net reaches, through buffers, inverters and lockup latches."""
         stops, seen, front = set(), {net}, [net]
         for _ in range(depth):
             ahead = []
             for name in front:
                 for owner, pin in self.design.nets[name].connections:
-                    if owner == "PIN" and self.design.pins.get(pin) and self.design.pins[pin].direction == "OUTPUT":
+                    if owner == "PIN" and re.fullmatch(r"scan_out\[\d+\]", pin):
                         stops.add(("PIN", pin))
                 for owner, pin in self.loads.get(name, []):
                     master = self.master(owner)
                     if SCAN_FLOP.match(master) and pin == "SI":
                         stops.add((owner, pin))
                     elif self.masters[master].kind.startswith("BLOCK"):
-                        stops.add((owner, pin))
+                        if re.fullmatch(r"scan_in\[\d+\]", pin):
+                            stops.add((owner, pin))
                     elif PASS_THROUGH.match(master) or (LOCKUP.match(master) and pin == "D"):
                         for out in self.outputs(owner):
                             if out not in seen:
@@ -309,7 +315,7 @@ def trace_chain(netlist, index):
     flops, net = [], start
     while True:
         stops = netlist.next_stops(net)
-        chain_stops = {stop for stop in stops if stop[1] == "SI" or stop[0] != "PIN" or re.fullmatch(r"scan_out\[\d+\]", stop[1])}
+        chain_stops = stops
         if len(chain_stops) != 1:
             return flops, f"{len(chain_stops)} ways on after {flops[-1] if flops else f'scan_in[{index}]'}"
         (owner, pin), = chain_stops
@@ -349,7 +355,7 @@ def check_scan(report, level, design, masters):
         for slot in range(TOP_SLICE_CHAINS):
             block, chain = SLICES[slot // 12], slot % 12
             port = 12 + slot
-            reach = netlist.next_stops(netlist.net_of.get(("PIN", f"scan_in[{port}]"), ""), depth=8) if ("PIN", f"scan_in[{port}]") in netlist.net_of else set()
+            reach = netlist.next_stops(netlist.net_of.get(("PIN", f"scan_in[{port}]"), "")) if ("PIN", f"scan_in[{port}]") in netlist.net_of else set()
             if (block, f"scan_in[{chain}]") not in reach:
                 missing.append(f"scan_in[{port}] to {block}/scan_in[{chain}]")
             source = netlist.net_of.get((block, f"scan_out[{chain}]"))

@@ -9,7 +9,7 @@ CASES = ROOT / "tests" / "cases" / "floorplan"
 SLICE = ["settings/layers", "settings/clock_layers", "settings/utilization", "outline/aspect", "outline/utilization",
          "halo/rows", "halo/cells", "pins/edges", "macros/orientation", "macros/spine", "macros/north", "scan/chains",
          "scan/length", "scan/balance", "scan/coverage", "layers/signal", "layers/supply", "cells/slvt"]
-TOP = ["settings/halo", "outline/aspect", "halo/rows", "pins/placed", "pins/assigned", "pins/west", "pins/south",
+TOP = ["settings/halo", "settings/channel", "settings/aspect", "outline/aspect", "halo/rows", "pins/placed", "pins/assigned", "pins/west", "pins/south",
        "pins/order", "slices/channels", "slices/north", "slices/orientation", "scan/chains", "scan/balance",
        "scan/coverage", "scan/slices", "layers/supply"]
 

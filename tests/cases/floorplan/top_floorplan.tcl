@@ -1,1 +1,3 @@
 set row_halo 0
+set channel 15.0
+set aspect 1.5
