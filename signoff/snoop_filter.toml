@@ -1,4 +1,4 @@
-include = "signoff/snoop_filter.limits.toml"
+include = ["signoff/snoop_filter.limits.toml", "signoff/snoop_filter_bumps.toml"]
 design = "design.json"
 patience = 2
 
