@@ -169,9 +169,9 @@ module slice_sched #(
   assign cand_go  = !blocked(cand_line[7:0], cand_host, stage_valid, stage_set, stage_host)
                  && room_mq
                  && (!cand_host || (room_hr && !write_plru_busy));
+  // A retried lookup keeps its own retry slot, so it needs no new one.
   assign retry_go = !blocked(retry_line[7:0], retry_host, stage_valid, stage_set, stage_host)
                  && room_mq
-                 && room_retry
                  && (retry_host ? (room_hr && !write_plru_busy) : room_dr);
   assign pc_go    = !blocked(pc_set, 1'b0, stage_valid, stage_set, stage_host);
   assign iq_go    = !blocked(iq_line[7:0], iq_host, stage_valid, stage_set, stage_host)
