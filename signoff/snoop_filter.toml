@@ -66,15 +66,27 @@ from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
 reason = "each reset is taken into every domain that it reaches by a two-flop synchronizer"
 
+# Taken first, ahead of the qualified words that end some chains.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out*"]
+reason = "a scan chain of the top that ends on a pclk flop drives its scan_out port, which the tester reads only in shift"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["cross_req", "cross_ack"]
+from = ["u_apb_regs.xreq", "u_core_regs.xack"]
 reason = "request and acknowledge levels of the APB handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cross_addr", "cross_write", "cross_wdata", "cross_rdata", "cross_err"]
-reason = "held words of the APB handshake, stable while the other side samples them under the synchronized request or acknowledge"
+from = ["u_apb_regs.xaddr", "u_apb_regs.xwrite", "u_apb_regs.xwdata"]
+reason = "address, write flag and data of a core register access, held in pclk flops while the core half acts on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.xrdata"]
+reason = "read data held in clk flops while the pclk half completes the transfer on the synchronized acknowledge"
 
 # BUDGETS
 # The specification gives the functional ports' budgets for func and bist.
