@@ -1155,6 +1155,7 @@ module snoop_filter_tb;
     case_request_under_bi();
     case_grant_before_bi();
     case_dev_rsp_before_grant();
+    case_shared_rsp_before_grant();
     case_protocol_errors();
     case_bist_refused();
     case_hits_with_full_pending();
@@ -1403,9 +1404,17 @@ module snoop_filter_tb;
       for (int k = 0; k < 4; k++) expect_host(RD_SHARED, make_line(order[k], set, 'h480 + 16 * round + k), tag);
       victim = '0;
       foreach (expected_meta[i]) if (expected_meta[i].line[1:0] == 2'(order[3])) victim = expected_meta[i].line;
+      // in the last round the metadata port is held, so the spills are still
+      // queued when the refetch arrives behind them
+      if (round == 2) meta_req_hold = 1'b1;
       while (host.queue.size() != 0) tick();
       tick(round);
       expect_device((round == 1) ? DEV_WRITE : DEV_READ, victim, device_tag);
+      if (round == 2) begin
+        while (device.pending() != 0 && device.outstanding.size() == 0) tick();
+        tick(40);
+        meta_req_hold = 1'b0;
+      end
       settle();
       if (bi_count(victim) != 1) fail($sformatf("round %0d: the refetch of %s missed its spill", round, line_text(victim)));
     end
@@ -1490,6 +1499,36 @@ module snoop_filter_tb;
     expect_host(RD_OWN, line_x, tag_h);
     tick(150);
     if (host_done(tag_h)) fail("host granted while the device response for its line waited");
+    dev_rsp_hold = 1'b0;
+    settle();
+    if (host_response_edge(tag_h) <= device_response_edge(tag_d))
+      fail("host granted before the device response transferred");
+    close_case();
+  endtask
+
+  // A device read that hits a shared line takes no pending entry, so only its
+  // in-flight entry keeps a host RdOwn of the line waiting while DoneShared
+  // waits on dev_rsp_ready.
+  task automatic case_shared_rsp_before_grant();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    int waited;
+    case_begin("shared_rsp_before_grant");
+    clear_logs();
+    line_x = make_line(3, 91, 'h548);
+    host_op(RD_SHARED, line_x);
+    dev_rsp_hold = 1'b1;
+    expect_device(DEV_READ, line_x, tag_d);
+    waited = 0;
+    while (!(dev_rsp_valid && dev_rsp_data[13:0] == tag_d) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 400) fail("DoneShared never offered");
+    expect_host(RD_OWN, line_x, tag_h);
+    tick(150);
+    if (host_done(tag_h)) fail("host granted exclusive while DoneShared for its line waited");
     dev_rsp_hold = 1'b0;
     settle();
     if (host_response_edge(tag_h) <= device_response_edge(tag_d))
@@ -2225,6 +2264,14 @@ module snoop_filter_tb;
     case_begin("ecc_single");
     clear_logs();
     expect_counters("after reset");
+    for (int s = 0; s < 4; s++) begin
+      line = make_line(s, 14, 'hC50 + s);
+      inject(s, 0, 1'b0, 7 + 9 * s, 0);
+      host_op(RD_OWN, line);
+      host_op(RD_SHARED, line);
+      host_op(RD_SHARED, line);
+      expect_counters($sformatf("slice %0d", s));
+    end
     line = make_line(1, 10, 'hC00);
     inject(1, 0, 1'b0, 5, 0);
     host_op(RD_OWN, line);
@@ -2293,6 +2340,7 @@ module snoop_filter_tb;
     line = make_line(2, 30, 'hC40);
     inject(2, 3, 1'b0, 63, 0);
     for (int t = 0; t < 7; t++) host_op(RD_SHARED, make_line(2, 30, 'hC40 + t));
+    host_op(RD_SHARED, make_line(2, 30, 'hC40));
     expect_counters("slice 2 macro 3");
     case_end();
   endtask
