@@ -254,6 +254,8 @@ module snoop_filter #(
   logic [19:0]  ack_entry;
   logic [127:0] ack_line;
   logic         ack_proto_err;
+  logic [3:0]   dv_valid;
+  logic [19:0]  dv_entry;
 
   top_bi_ack #(
     .PENDING_DEPTH (PENDING_DEPTH)
@@ -264,6 +266,8 @@ module snoop_filter #(
     .port_data  (host_port_data),
     .sent       (bi_sent),
     .sent_id    (bi_sent_id),
+    .done_valid (dv_valid),
+    .done_entry (dv_entry),
     .ack_valid  (ack_valid),
     .ack_entry  (ack_entry),
     .ack_line   (ack_line),
@@ -536,8 +540,6 @@ module snoop_filter #(
   // Word: {owned, slice, entry, pend, ifid, response}.
   logic [149:0] dev_source;
   logic [29:0]  dev_out;
-  logic [3:0]   dv_valid;
-  logic [19:0]  dv_entry;
 
   for (genvar s = 0; s < 4; s++) begin : g_dev_source
     assign dev_source[30*s +: 30] = {1'b1, 2'(s), dev_land[27*s +: 5], dev_land[27*s + 5], dev_land[27*s + 6 +: 5],

@@ -13,6 +13,10 @@ module top_bi_ack #(
   input  logic         sent,
   input  logic [6:0]   sent_id,
 
+  // PENDING RESULTS DELIVERED, THE SAME FLOPS THAT DRIVE DV
+  input  logic [3:0]   done_valid,
+  input  logic [19:0]  done_entry,
+
   // SLICE ACKNOWLEDGE PORTS, PACKED BY SLICE
   output logic [3:0]   ack_valid,
   output logic [19:0]  ack_entry,
@@ -50,8 +54,11 @@ module top_bi_ack #(
   assign good = is_ack && well_formed && listed;
 
   // OPEN BITS
-  // The send is registered once at the port, so the bit is set at the edge
-  // before the earliest acknowledgement reaches the check.
+  // A bit stays set from the send until the entry's device result is
+  // delivered, not just until the acknowledgement. The line of an
+  // acknowledgement is checked in the slice, so one with a wrong line must
+  // leave the bit set for the correct one that follows; a repeated
+  // acknowledgement then reaches the slice, which reports it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
@@ -60,10 +67,10 @@ module top_bi_ack #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         for (int e = 0; e < PENDING_DEPTH; e++) begin
-          if (good && ack_slice == 2'(s) && ack_id_entry == 5'(e)) begin
-            open_bi[s][e] <= 1'b0;
-          end else if (sent && sent_id == {2'(s), 5'(e)}) begin
+          if (sent && sent_id == {2'(s), 5'(e)}) begin
             open_bi[s][e] <= 1'b1;
+          end else if (done_valid[s] && done_entry[5*s +: 5] == 5'(e)) begin
+            open_bi[s][e] <= 1'b0;
           end
         end
       end
