@@ -5,7 +5,7 @@
 .PHONY: FORCE flow ci-flow
 
 LEVELS := snoop_slice snoop_filter
-STAGES := synth floorplan scan pdn gpl place timing views image
+STAGES := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image views image
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,10 +18,17 @@ export TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export LIB_SLOW := $(call kit_libs,SS)
 export LIB_FAST := $(call kit_libs,FF)
+export LIB_TYPICAL := $(call kit_libs,TT)
 export RC_TCL := $(KIT_DIR)/setRC.tcl
 export MAKE_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
+export FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+export KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+# The kit's SRAMs and register files have no layout, and stay black boxes in the GDS.
+export GDS_ALLOW_EMPTY := fake.*
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Small cells crowd the pins, and the kit's flow bars them too. Flops without a scan twin and clock gates
@@ -46,6 +53,9 @@ snoop_slice_BLOCKS =
 snoop_slice_RESETS =
 snoop_slice_LAYERS = M2-M6
 snoop_slice_CLOCK_LAYERS = M4-M6
+snoop_slice_CLOCK_SKEW = 25
+snoop_slice_HOLD_MARGIN = 10
+snoop_slice_IMAGE_RESOLUTION = 0.25
 
 snoop_filter_RTL = $(call design_files,design.json)
 snoop_filter_SDC = constraints/snoop_filter.sdc
@@ -56,19 +66,26 @@ snoop_filter_BLOCKS = snoop_slice
 snoop_filter_RESETS = rst_n presetn
 snoop_filter_LAYERS = M2-M7
 snoop_filter_CLOCK_LAYERS = M4-M7
+snoop_filter_CLOCK_SKEW = 25
+snoop_filter_HOLD_MARGIN = 5
+snoop_filter_IMAGE_RESOLUTION = 0.5
 
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(KIT_DIR)/lef/$(macro).lef) \
   $(foreach block,$($(1)_BLOCKS),build/$(block)/views/abstract.lef)
 macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB)/$(macro).lib) \
   $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(2).lib)
+block_gds = $(foreach block,$($(1)_BLOCKS),build/$(block)/6_final.gds)
 mode_sdcs = $(foreach mode,$($(1)_MODES),constraints/$(1)/$(mode).sdc)
+# Every file of a level's constraints, those that the others source included.
+level_sdcs = constraints/$(1).sdc $(sort $(wildcard constraints/$(1)/*.sdc))
 
 level_env = DESIGN=$(1) RESULTS=build/$(1) REPORTS=build/$(1)/reports \
   RTL_FILES="$($(1)_RTL)" SDC_FILE=$($(1)_SDC) CLOCKS="$($(1)_CLOCKS)" HARD_BLOCKS="$($(1)_BLOCKS)" \
   RESET_PORTS="$($(1)_RESETS)" \
   MACRO_LEF="$(call macro_lefs,$(1))" MACRO_LIB_SLOW="$(call macro_libs,$(1),slow)" \
-  MACRO_LIB_FAST="$(call macro_libs,$(1),fast)" \
-  SIGNAL_LAYERS=$($(1)_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS)
+  MACRO_LIB_FAST="$(call macro_libs,$(1),fast)" MACRO_LIB_TYPICAL="$(call macro_libs,$(1),typical)" \
+  SIGNAL_LAYERS=$($(1)_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+  CLOCK_SKEW=$($(1)_CLOCK_SKEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN)
 
 # Runs one stage with its log and run time in build/LEVEL/logs; the log's tail shows on a failure.
 define run_stage
@@ -80,11 +97,12 @@ define run_stage
   echo "$$(( $$(date +%s) - start )) s" > build/$*/logs/$(1).time
 endef
 
-kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(RC_TCL) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
-STAMPS := synth floorplan scan pdn gpl place timing views image checks equivalence
+kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
+STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image views image checks equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
-  build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/views/abstract.lef
+  build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
+  build/%/5_3_fill.odb build/%/6_final.odb build/%/views/abstract.lef
 stamp = flow/stamp.py $@ --text '$(call level_env,$*) $(kit_settings)' $(filter-out FORCE,$^)
 FORCE:
 
@@ -127,33 +145,99 @@ build/%/3_2_place.odb: build/%/stamps/place
 	$(call run_stage,3_2_place,$(LAYOUT) flow/place_detail.tcl)
 	@grep -h "^CELLS" build/$*/logs/3_2_place.log > build/$*/reports/cells.txt
 
+# CLOCK TREE
+# From here on each stage times the slow and the fast corner together, and the fast views of the macros
+# count among its inputs.
+corner_libs = $(call macro_libs,$(1),slow) $(call macro_libs,$(1),fast)
+build/%/stamps/cts: build/%/3_2_place.odb flow/kit.tcl flow/cts.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) FORCE
+	@$(stamp)
+build/%/4_1_cts.odb: build/%/stamps/cts
+	$(call run_stage,4_1_cts,TIMING_CORNERS="slow fast" $(LAYOUT) flow/cts.tcl)
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+build/%/stamps/grt: build/%/4_1_cts.odb flow/kit.tcl flow/route_global.tcl $$(call level_sdcs,$$*) \
+    $$(call corner_libs,$$*) FORCE
+	@$(stamp)
+build/%/5_1_grt.odb: build/%/stamps/grt
+	$(call run_stage,5_1_grt,TIMING_CORNERS="slow fast" $(LAYOUT) flow/route_global.tcl)
+
+# DETAILED ROUTE
+build/%/stamps/route: build/%/5_1_grt.odb flow/kit.tcl flow/route_detail.tcl $$(call corner_libs,$$*) FORCE
+	@$(stamp)
+build/%/5_2_route.odb: build/%/stamps/route
+	$(call run_stage,5_2_route,TIMING_CORNERS="slow fast" $(LAYOUT) flow/route_detail.tcl)
+
+# FILL
+build/%/stamps/fill: build/%/5_2_route.odb flow/kit.tcl flow/fill.tcl FORCE
+	@$(stamp)
+build/%/5_3_fill.odb: build/%/stamps/fill
+	$(call run_stage,5_3_fill,TIMING_CORNERS="slow fast" $(LAYOUT) flow/fill.tcl)
+
+# FINAL DATABASE, DEF, NETLIST AND PARASITICS
+build/%/stamps/final: build/%/5_3_fill.odb flow/kit.tcl flow/final.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) \
+    FORCE
+	@$(stamp)
+build/%/6_final.odb: build/%/stamps/final
+	$(call run_stage,6_final,TIMING_CORNERS="slow fast" $(LAYOUT) flow/final.tcl)
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb
+	@test -f $@
+
+# GDS
+# KLayout merges the kit's cell layouts and each hardened block's GDS into the final DEF.
+build/%/stamps/gds: build/%/6_final.def flow/gds.py $(KLAYOUT_TECH) $(KIT_GDS) $$(call macro_lefs,$$*) $$(call block_gds,$$*) \
+    FORCE
+	@$(stamp)
+build/%/6_final.gds: build/%/stamps/gds
+	$(call run_stage,gds,BLOCK_GDS="$(call block_gds,$*)" python3 flow/gds.py build/$*/6_final.def $@)
+
 # TIMING BY MODE
-build/%/stamps/timing: build/%/3_2_place.odb flow/kit.tcl flow/report_timing.tcl $$(call mode_sdcs,$$*) FORCE
+# Each mode's constraints on the placed design at the slow corner, and on the routed one at both.
+build/%/stamps/timing: build/%/3_2_place.odb flow/kit.tcl flow/report_timing.tcl $$(call level_sdcs,$$*) FORCE
 	@$(stamp)
 build/%/reports/timing.txt: build/%/stamps/timing
-	$(call run_stage,timing_func,MODE=func $(LAYOUT) flow/report_timing.tcl)
-	$(call run_stage,timing_bist,MODE=bist $(LAYOUT) flow/report_timing.tcl)
-	$(call run_stage,timing_shift,MODE=shift $(LAYOUT) flow/report_timing.tcl)
+	$(call run_stage,timing_func,TIMING_STAGE=3_2_place MODE=func $(LAYOUT) flow/report_timing.tcl)
+	$(call run_stage,timing_bist,TIMING_STAGE=3_2_place MODE=bist $(LAYOUT) flow/report_timing.tcl)
+	$(call run_stage,timing_shift,TIMING_STAGE=3_2_place MODE=shift $(LAYOUT) flow/report_timing.tcl)
 	@grep -h "^TIMING" build/$*/logs/timing_*.log > $@
 
+build/%/stamps/final_timing: build/%/6_final.odb build/%/6_final.spef flow/kit.tcl flow/report_timing.tcl \
+    $$(call level_sdcs,$$*) $$(call corner_libs,$$*) FORCE
+	@$(stamp)
+build/%/reports/final_timing.txt: build/%/stamps/final_timing
+	$(call run_stage,final_timing_func,TIMING_STAGE=6_final TIMING_CORNERS="slow fast" MODE=func \
+	  $(LAYOUT) flow/report_timing.tcl)
+	$(call run_stage,final_timing_bist,TIMING_STAGE=6_final TIMING_CORNERS="slow fast" MODE=bist \
+	  $(LAYOUT) flow/report_timing.tcl)
+	$(call run_stage,final_timing_shift,TIMING_STAGE=6_final TIMING_CORNERS="slow fast" MODE=shift \
+	  $(LAYOUT) flow/report_timing.tcl)
+	@grep -h "^TIMING" build/$*/logs/final_timing_*.log > $@
+
 # ABSTRACT
-# Each corner's timing view is written in a session of its own, since with both corners loaded the fast
-# view would take the slow clock-to-output.
-build/%/stamps/views: build/%/3_2_place.odb flow/kit.tcl flow/views.tcl FORCE
+# The routed block's LEF and one timing view a corner, each corner in a session of its own, since with
+# several corners loaded the fast view would take the slow clock-to-output.
+build/%/stamps/views: build/%/6_final.odb build/%/6_final.spef flow/kit.tcl flow/views.tcl $$(call level_sdcs,$$*) FORCE
 	@$(stamp)
 build/%/views/abstract.lef: build/%/stamps/views
 	@mkdir -p build/$*/views
 	$(call run_stage,views_slow,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_typical,VIEW_CORNER=typical $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
-build/%/views/slow.lib build/%/views/fast.lib: build/%/views/abstract.lef
+build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib: build/%/views/abstract.lef
 	@test -f $@
 
-# PICTURE
+# PICTURES
+# The placement at a tenth of a micron a pixel, and the routed level small enough for the README.
 build/%/stamps/image: build/%/3_2_place.odb flow/image.tcl FORCE
 	@$(stamp)
 build/%/placed.png: build/%/stamps/image
 	$(call run_stage,image,IMAGE_DEF=build/$*/3_2_place.def IMAGE_PNG=$(CURDIR)/$@ IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl)
+
+build/%/stamps/routed_image: build/%/6_final.def flow/image.tcl FORCE
+	@$(stamp)
+build/%/routed.png: build/%/stamps/routed_image
+	$(call run_stage,routed_image,IMAGE_DEF=build/$*/6_final.def IMAGE_PNG=$(CURDIR)/$@ \
+	  IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl)
 
 # CHECKS AT GLOBAL PLACEMENT
 # Macros out of place, open supply pins and scan chains out of bounds; then, for the flow's constraints
@@ -198,9 +282,17 @@ $(foreach level,$(LEVELS),$(eval $(level)-scan: build/$(level)/2_2_scan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-pdn: build/$(level)/2_3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gpl: build/$(level)/3_1_place_gp.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_2_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/4_1_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/5_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/5_2_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-fill: build/$(level)/5_3_fill.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/6_final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/6_final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-timing: build/$(level)/reports/timing.txt))
+$(foreach level,$(LEVELS),$(eval $(level)-final_timing: build/$(level)/reports/final_timing.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views/abstract.lef))
 $(foreach level,$(LEVELS),$(eval $(level)-image: build/$(level)/placed.png))
+$(foreach level,$(LEVELS),$(eval $(level)-routed_image: build/$(level)/routed.png))
 $(foreach level,$(LEVELS),$(eval $(level)-checks: build/$(level)/reports/checks.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/reports/equivalence.txt))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) checks equivalence))

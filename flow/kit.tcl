@@ -1,12 +1,32 @@
 # LIBRARIES
-# Every stage times the slow corner; only the abstract's fast view reads the fast one.
-if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "fast"} {
-  set libraries [concat $::env(LIB_FAST) $::env(MACRO_LIB_FAST)]
+# Placement times the slow corner alone. From the clock tree on, a stage times the corners that
+# TIMING_CORNERS names together, and a timing view reads the one corner that it describes.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+} elseif {[info exists ::env(TIMING_CORNERS)]} {
+  set corners $::env(TIMING_CORNERS)
 } else {
-  set libraries [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)]
+  set corners slow
 }
-foreach lib $libraries {
-  read_liberty $lib
+proc corner_libraries {corner} {
+  set kind [string toupper $corner]
+  concat $::env(LIB_$kind) $::env(MACRO_LIB_$kind)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries [lindex $corners 0]] {
+    read_liberty $lib
+  }
+}
+# Timing commands name the corner only where several are loaded.
+proc corner_option {corner} {
+  expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}
 }
 set_dont_use $::env(DONT_USE)
 set_thread_count $::env(PNR_THREADS)
@@ -18,11 +38,23 @@ proc save_stage {name} {
   write_verilog $::env(RESULTS)/$name.v
 }
 
-proc open_stage {name} {
+# A stage behind the clock tree sets ::clock_tree_built first, so that the constraints propagate the
+# clocks and count the port budgets from the registers' mean arrival. That mean is taken when the
+# constraints are read, so such a stage names its parasitics here and they are estimated before and
+# again after.
+proc open_stage {name {parasitics ""}} {
   read_db $::env(RESULTS)/$name.odb
-  read_sdc $::env(SDC_FILE)
   source $::env(RC_TCL)
+  # The platform prices clock wires at 51 ohm/um, while the tree runs on M4 to M6 (M5 has 19).
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+  read_sdc $::env(SDC_FILE)
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
 }
 
 # SCAN TWINS
@@ -32,4 +64,23 @@ proc scan_twin {master_name} {
     return SDFHx${drive}_$suffix
   }
   return ""
+}
+
+# REPORTS
+# One line of figures a corner, and the worst paths and limits of the stage in its reports.
+proc report_stage {name} {
+  set prefix $::env(REPORTS)/$name
+  foreach corner $::corners {
+    puts [format "STAGE %s %s %s setup %.1f tns %.1f hold %.1f ps" $::env(DESIGN) $name $corner \
+      [worst_slack -max {*}[corner_option $corner]] [total_negative_slack -max {*}[corner_option $corner]] \
+      [worst_slack -min {*}[corner_option $corner]]]
+    report_checks -path_delay max {*}[corner_option $corner] -group_path_count 10 -fields {slew cap input fanout} -digits 1 \
+      > ${prefix}_${corner}_setup.rpt
+    report_checks -path_delay min {*}[corner_option $corner] -group_path_count 10 -fields {slew cap input fanout} -digits 1 \
+      > ${prefix}_${corner}_hold.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+  report_clock_skew > ${prefix}_skew.rpt
+  report_clock_latency > ${prefix}_latency.rpt
+  report_design_area
 }

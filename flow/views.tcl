@@ -1,13 +1,13 @@
 source flow/kit.tcl
-read_db $::env(RESULTS)/3_2_place.odb
+set ::clock_tree_built 1
+read_db $::env(RESULTS)/6_final.odb
+read_spef $::env(RESULTS)/6_final.spef
 
 # TIMING VIEW
 # The top drives the block's pins itself, so the constraints leave out their own driving cells here.
+# The clocks are propagated, so each arc and the clock's insertion delay include the routed tree.
 set ::abstract_view 1
 read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-estimate_parasitics -placement
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) $::env(RESULTS)/views/$::env(VIEW_CORNER).lib
 
 # ABSTRACT

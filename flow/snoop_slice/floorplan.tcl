@@ -52,7 +52,9 @@ foreach pass {trial final} {
   # MACROS
   # Positions are asked one M4 track low, since place_macro moves each macro onto the tracks.
   # Tag macros stand in two columns of two against the west and east edges of the northern part.
-  # The west column is mirrored so that every macro's pins face the central spine.
+  # The west column is mirrored so that every macro's pins face the central spine. The two macros of a
+  # column stand ten M4 tracks apart: a pin lies 48 nm inside the macro's edge, and the M4 obstruction
+  # of an abutting macro counts as wide metal, which needs 72 nm.
   set core [$block getCoreArea]
   set core_left [expr {[$core xMin] / double($dbu)}]
   set core_right [expr {[$core xMax] / double($dbu)}]
@@ -61,11 +63,12 @@ foreach pass {trial final} {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     $inst getName
   }]]
+  set stack_gap 0.48
   foreach name $tags column {west west east east} level {0 1 0 1} {
     set master [[$block findInst $name] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set y [expr {$core_top - ($level + 1) * $height}]
+    set y [expr {$core_top - ($level + 1) * $height - $level * $stack_gap}]
     if {$column eq "west"} {
       place_macro -macro_name $name -location [list $core_left $y] -orientation MY
     } else {
