@@ -202,21 +202,28 @@ module slice_pipe #(
 
   logic [255:0] words3;
   logic [7:0]   fix3;
+  logic [7:0]   corrected3;
   logic [7:0]   uncorrectable3;
-  logic         corrected3;
-  logic         uncorrected3;
   logic [6:0]   tree3;
   logic [27:0]  plru_word3;
 
   always_ff @(posedge clk) begin
     words3         <= fixed;
     fix3           <= corrected | uncorrectable;
+    corrected3     <= corrected;
     uncorrectable3 <= uncorrectable;
-    corrected3     <= |corrected;
-    uncorrected3   <= |uncorrectable;
     tree3          <= plru_rdata[7*s2.line[1:0] +: 7];
     plru_word3     <= plru_rdata;
   end
+
+  function automatic logic [3:0] ones(input logic [7:0] flags);
+    logic [3:0] total;
+    total = '0;
+    for (int w = 0; w < 8; w++) begin
+      total = total + 4'(flags[w]);
+    end
+    return total;
+  endfunction
 
   // COMPARE AND VICTIM
   logic        park;
@@ -280,7 +287,8 @@ module slice_pipe #(
   logic [255:0] words4;
   logic [7:0]   fix4;
   logic         corrected4;
-  logic         uncorrected4;
+  logic [3:0]   corrected_ways4;
+  logic [3:0]   uncorrectable_ways4;
   logic [27:0]  plru_word4;
   logic         park4;
   logic         hit4;
@@ -308,8 +316,9 @@ module slice_pipe #(
   always_ff @(posedge clk) begin
     words4        <= words3;
     fix4          <= fix3;
-    corrected4    <= corrected3;
-    uncorrected4  <= uncorrected3;
+    corrected4          <= |corrected3;
+    corrected_ways4     <= ones(corrected3);
+    uncorrectable_ways4 <= ones(uncorrectable3);
     plru_word4    <= plru_word3;
     park4         <= park;
     hit4          <= hit;
@@ -479,13 +488,34 @@ module slice_pipe #(
   // REGISTERED PULSES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rl_valid          <= 1'b0;
-      ecc_corrected     <= 1'b0;
-      ecc_uncorrectable <= 1'b0;
+      rl_valid <= 1'b0;
     end else begin
-      rl_valid          <= allocate && s4.op[2];
-      ecc_corrected     <= v4 && corrected4;
-      ecc_uncorrectable <= v4 && uncorrected4;
+      rl_valid <= allocate && s4.op[2];
+    end
+  end
+
+  // ECC counts
+  // Each corrected or poisoned way gives one pulse. A pass can find up to
+  // eight, so the rest wait in a backlog that saturates at 63.
+  logic [5:0] corrected_backlog;
+  logic [5:0] uncorrectable_backlog;
+  logic [6:0] corrected_total;
+  logic [6:0] uncorrectable_total;
+
+  assign corrected_total     = 7'(corrected_backlog) + (v4 ? 7'(corrected_ways4) : 7'd0);
+  assign uncorrectable_total = 7'(uncorrectable_backlog) + (v4 ? 7'(uncorrectable_ways4) : 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected         <= 1'b0;
+      ecc_uncorrectable     <= 1'b0;
+      corrected_backlog     <= '0;
+      uncorrectable_backlog <= '0;
+    end else begin
+      ecc_corrected         <= (corrected_total != '0);
+      ecc_uncorrectable     <= (uncorrectable_total != '0);
+      corrected_backlog     <= (corrected_total > 7'd64) ? 6'd63 : ((corrected_total == '0) ? 6'd0 : 6'(corrected_total - 7'd1));
+      uncorrectable_backlog <= (uncorrectable_total > 7'd64) ? 6'd63 : ((uncorrectable_total == '0) ? 6'd0 : 6'(uncorrectable_total - 7'd1));
     end
   end
 
