@@ -381,13 +381,14 @@ module slice_pending #(
   end
 
   // PASS CANDIDATE
-  // An update pass goes before a replay. The entry offered now is left out of
-  // the next offer, issued or not, because an issued one is marked in flight
-  // only at this edge. Leaving it out either way keeps the scheduler's
-  // decision off this path, at the cost of a cycle for an entry that waits.
+  // An update pass goes before a replay. An offer that is not issued stays,
+  // so a waiting pass keeps its place ahead of new lookups. The next offer
+  // leaves out the entry offered now, which is marked in flight only at
+  // this edge if it was issued.
   logic [DEPTH-1:0] update_mask;
   logic [DEPTH-1:0] replay_mask;
   logic [4:0]       pick;
+  logic             keep_offer;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -396,29 +397,32 @@ module slice_pending #(
     end
   end
 
-  assign pick = (|update_mask) ? lowest(update_mask) : lowest(replay_mask);
+  assign pick       = (|update_mask) ? lowest(update_mask) : lowest(replay_mask);
+  assign keep_offer = cand_valid && !issue_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
-    end else begin
+    end else if (!keep_offer) begin
       cand_valid <= (|update_mask) || (|replay_mask);
     end
   end
 
   always_ff @(posedge clk) begin
-    cand_update <= |update_mask;
-    cand_entry  <= pick;
-    cand_line   <= '0;
-    cand_op     <= '0;
-    cand_tag    <= '0;
-    cand_ifid   <= '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pick == 5'(i)) begin
-        cand_line <= line[i];
-        cand_op   <= op[i];
-        cand_tag  <= tag[i];
-        cand_ifid <= ifid[i];
+    if (!keep_offer) begin
+      cand_update <= |update_mask;
+      cand_entry  <= pick;
+      cand_line   <= '0;
+      cand_op     <= '0;
+      cand_tag    <= '0;
+      cand_ifid   <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (pick == 5'(i)) begin
+          cand_line <= line[i];
+          cand_op   <= op[i];
+          cand_tag  <= tag[i];
+          cand_ifid <= ifid[i];
+        end
       end
     end
   end
