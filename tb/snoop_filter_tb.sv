@@ -2664,6 +2664,8 @@ module snoop_filter_tb;
     host = new(rng);
     device = new();
     memory = new(rng);
+    foreach (plru_used[s, w]) plru_used[s][w] = -1000;
+    foreach (slice_order[p, i]) slice_order[p][i] = i;
     case_name = test_name;
     bench_ready = 1'b1;
     $display("RUN %s seed %0d clk period %0.3f ns pclk period 10 ns", test_name, seed, period_ns);
