@@ -202,7 +202,6 @@ module slice_sched #(
   // The request arrives through a register, so it is still seen for two
   // cycles after the ready pulse. It is taken once and then ignored until it
   // drops.
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc_ready <= 1'b0;
