@@ -251,11 +251,11 @@ module snoop_filter #(
   logic         bi_sent;
   logic [6:0]   bi_sent_id;
   logic [3:0]   ack_valid;
-  logic [19:0]  ack_entry;
-  logic [127:0] ack_line;
+  logic [4:0]   ack_entry;
+  logic [31:0]  ack_line;
   logic         ack_proto_err;
   logic [3:0]   dv_valid;
-  logic [19:0]  dv_entry;
+  logic [4:0]   dv_entry;
 
   top_bi_ack #(
     .PENDING_DEPTH (PENDING_DEPTH)
@@ -509,8 +509,9 @@ module snoop_filter #(
   assign host_source[189:152] = {1'b0, 5'd0, 2'd3, host_fault[25:10], 4'd0, host_fault[9:0]};
 
   top_merge #(
-    .N (5),
-    .W (38)
+    .N    (5),
+    .W    (38),
+    .SKID (1'b0)
   ) u_host_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -549,8 +550,9 @@ module snoop_filter #(
   assign dev_source[149:120] = {1'b0, 2'd0, 5'd0, 1'b0, 5'd0, 2'd3, dev_fault};
 
   top_merge #(
-    .N (5),
-    .W (30)
+    .N    (5),
+    .W    (30),
+    .SKID (1'b0)
   ) u_dev_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -584,9 +586,7 @@ module snoop_filter #(
 
   always_ff @(posedge clk) begin
     free_dev_id <= dev_out[20:16];
-    for (int s = 0; s < 4; s++) begin
-      dv_entry[5*s +: 5] <= dev_out[26:22];
-    end
+    dv_entry    <= dev_out[26:22];
   end
 
   // BACK-INVALIDATE MERGE
@@ -599,8 +599,9 @@ module snoop_filter #(
   end
 
   top_merge #(
-    .N (4),
-    .W (64)
+    .N    (4),
+    .W    (64),
+    .SKID (1'b0)
   ) u_bi_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -626,8 +627,8 @@ module snoop_filter #(
 
   // METADATA
   logic [3:0]  mr_valid;
-  logic [19:0] mr_entry;
-  logic [7:0]  mr_state;
+  logic [4:0]  mr_entry;
+  logic [1:0]  mr_state;
   logic        meta_proto_err;
   logic        meta_empty;
   logic        spill_we;
@@ -728,13 +729,8 @@ module snoop_filter #(
   logic [3:0]  link_tracking_lost;
   logic [3:0]  link_init_start;
   logic [3:0]  link_inj_arm;
-  logic [7:0]  link_inj_macro;
-  logic [3:0]  link_inj_double;
-  logic [23:0] link_inj_bit_a;
-  logic [23:0] link_inj_bit_b;
   logic [3:0]  link_pc_valid;
   logic [3:0]  link_pc_ready;
-  logic [31:0] link_pc_set;
   logic [3:0]  link_bist_en;
   logic [3:0]  link_bist_ce;
   logic [3:0]  link_bist_we;
@@ -763,13 +759,8 @@ module snoop_filter #(
       .tracking_lost           (tracking_lost),
       .init_start              (init_start),
       .inj_arm                 (inj_arm[s]),
-      .inj_macro               (inj_macro),
-      .inj_double              (inj_double),
-      .inj_bit_a               (inj_bit_a),
-      .inj_bit_b               (inj_bit_b),
       .pc_valid                (pc_valid[s]),
       .pc_ready                (pc_ready[s]),
-      .pc_set                  (pc_set),
       .bist_en                 (bist_en),
       .bist_ce                 (bist_ce),
       .bist_we                 (bist_we),
@@ -781,13 +772,8 @@ module snoop_filter #(
       .slice_tracking_lost     (link_tracking_lost[s]),
       .slice_init_start        (link_init_start[s]),
       .slice_inj_arm           (link_inj_arm[s]),
-      .slice_inj_macro         (link_inj_macro[2*s +: 2]),
-      .slice_inj_double        (link_inj_double[s]),
-      .slice_inj_bit_a         (link_inj_bit_a[6*s +: 6]),
-      .slice_inj_bit_b         (link_inj_bit_b[6*s +: 6]),
       .slice_pc_valid          (link_pc_valid[s]),
       .slice_pc_ready          (link_pc_ready[s]),
-      .slice_pc_set            (link_pc_set[8*s +: 8]),
       .slice_bist_en           (link_bist_en[s]),
       .slice_bist_ce           (link_bist_ce[s]),
       .slice_bist_we           (link_bist_we[s]),
@@ -855,13 +841,13 @@ module snoop_filter #(
     .lk_ifid           (lk_ifid[4:0]),
     .lk_credit         (lk_credit[0]),
     .ack_valid         (ack_valid[0]),
-    .ack_entry         (ack_entry[4:0]),
-    .ack_line          (ack_line[31:0]),
+    .ack_entry         (ack_entry),
+    .ack_line          (ack_line),
     .mr_valid          (mr_valid[0]),
-    .mr_entry          (mr_entry[4:0]),
-    .mr_state          (mr_state[1:0]),
+    .mr_entry          (mr_entry),
+    .mr_state          (mr_state),
     .dv_valid          (dv_valid[0]),
-    .dv_entry          (dv_entry[4:0]),
+    .dv_entry          (dv_entry),
     .rl_valid          (slice_rl_valid[0]),
     .rl_ifid           (slice_rl_ifid[4:0]),
     .hr_valid          (hr_valid[0]),
@@ -902,14 +888,14 @@ module snoop_filter #(
     .ecc_uncorrectable (slice_ecc_uncorrectable[0]),
     .proto_err         (slice_proto_err_pin[0]),
     .inj_arm           (link_inj_arm[0]),
-    .inj_macro         (link_inj_macro[1:0]),
-    .inj_double        (link_inj_double[0]),
-    .inj_bit_a         (link_inj_bit_a[5:0]),
-    .inj_bit_b         (link_inj_bit_b[5:0]),
+    .inj_macro         (inj_macro),
+    .inj_double        (inj_double),
+    .inj_bit_a         (inj_bit_a),
+    .inj_bit_b         (inj_bit_b),
     .inj_done          (slice_inj_done[0]),
     .pc_valid          (link_pc_valid[0]),
     .pc_ready          (link_pc_ready[0]),
-    .pc_set            (link_pc_set[7:0]),
+    .pc_set            (pc_set),
     .bist_en           (link_bist_en[0]),
     .bist_ce           (link_bist_ce[0]),
     .bist_we           (link_bist_we[0]),
@@ -936,13 +922,13 @@ module snoop_filter #(
     .lk_ifid           (lk_ifid[9:5]),
     .lk_credit         (lk_credit[1]),
     .ack_valid         (ack_valid[1]),
-    .ack_entry         (ack_entry[9:5]),
-    .ack_line          (ack_line[63:32]),
+    .ack_entry         (ack_entry),
+    .ack_line          (ack_line),
     .mr_valid          (mr_valid[1]),
-    .mr_entry          (mr_entry[9:5]),
-    .mr_state          (mr_state[3:2]),
+    .mr_entry          (mr_entry),
+    .mr_state          (mr_state),
     .dv_valid          (dv_valid[1]),
-    .dv_entry          (dv_entry[9:5]),
+    .dv_entry          (dv_entry),
     .rl_valid          (slice_rl_valid[1]),
     .rl_ifid           (slice_rl_ifid[9:5]),
     .hr_valid          (hr_valid[1]),
@@ -983,14 +969,14 @@ module snoop_filter #(
     .ecc_uncorrectable (slice_ecc_uncorrectable[1]),
     .proto_err         (slice_proto_err_pin[1]),
     .inj_arm           (link_inj_arm[1]),
-    .inj_macro         (link_inj_macro[3:2]),
-    .inj_double        (link_inj_double[1]),
-    .inj_bit_a         (link_inj_bit_a[11:6]),
-    .inj_bit_b         (link_inj_bit_b[11:6]),
+    .inj_macro         (inj_macro),
+    .inj_double        (inj_double),
+    .inj_bit_a         (inj_bit_a),
+    .inj_bit_b         (inj_bit_b),
     .inj_done          (slice_inj_done[1]),
     .pc_valid          (link_pc_valid[1]),
     .pc_ready          (link_pc_ready[1]),
-    .pc_set            (link_pc_set[15:8]),
+    .pc_set            (pc_set),
     .bist_en           (link_bist_en[1]),
     .bist_ce           (link_bist_ce[1]),
     .bist_we           (link_bist_we[1]),
@@ -1018,13 +1004,13 @@ module snoop_filter #(
     .lk_ifid           (lk_ifid[14:10]),
     .lk_credit         (lk_credit[2]),
     .ack_valid         (ack_valid[2]),
-    .ack_entry         (ack_entry[14:10]),
-    .ack_line          (ack_line[95:64]),
+    .ack_entry         (ack_entry),
+    .ack_line          (ack_line),
     .mr_valid          (mr_valid[2]),
-    .mr_entry          (mr_entry[14:10]),
-    .mr_state          (mr_state[5:4]),
+    .mr_entry          (mr_entry),
+    .mr_state          (mr_state),
     .dv_valid          (dv_valid[2]),
-    .dv_entry          (dv_entry[14:10]),
+    .dv_entry          (dv_entry),
     .rl_valid          (slice_rl_valid[2]),
     .rl_ifid           (slice_rl_ifid[14:10]),
     .hr_valid          (hr_valid[2]),
@@ -1065,14 +1051,14 @@ module snoop_filter #(
     .ecc_uncorrectable (slice_ecc_uncorrectable[2]),
     .proto_err         (slice_proto_err_pin[2]),
     .inj_arm           (link_inj_arm[2]),
-    .inj_macro         (link_inj_macro[5:4]),
-    .inj_double        (link_inj_double[2]),
-    .inj_bit_a         (link_inj_bit_a[17:12]),
-    .inj_bit_b         (link_inj_bit_b[17:12]),
+    .inj_macro         (inj_macro),
+    .inj_double        (inj_double),
+    .inj_bit_a         (inj_bit_a),
+    .inj_bit_b         (inj_bit_b),
     .inj_done          (slice_inj_done[2]),
     .pc_valid          (link_pc_valid[2]),
     .pc_ready          (link_pc_ready[2]),
-    .pc_set            (link_pc_set[23:16]),
+    .pc_set            (pc_set),
     .bist_en           (link_bist_en[2]),
     .bist_ce           (link_bist_ce[2]),
     .bist_we           (link_bist_we[2]),
@@ -1100,13 +1086,13 @@ module snoop_filter #(
     .lk_ifid           (lk_ifid[19:15]),
     .lk_credit         (lk_credit[3]),
     .ack_valid         (ack_valid[3]),
-    .ack_entry         (ack_entry[19:15]),
-    .ack_line          (ack_line[127:96]),
+    .ack_entry         (ack_entry),
+    .ack_line          (ack_line),
     .mr_valid          (mr_valid[3]),
-    .mr_entry          (mr_entry[19:15]),
-    .mr_state          (mr_state[7:6]),
+    .mr_entry          (mr_entry),
+    .mr_state          (mr_state),
     .dv_valid          (dv_valid[3]),
-    .dv_entry          (dv_entry[19:15]),
+    .dv_entry          (dv_entry),
     .rl_valid          (slice_rl_valid[3]),
     .rl_ifid           (slice_rl_ifid[19:15]),
     .hr_valid          (hr_valid[3]),
@@ -1147,14 +1133,14 @@ module snoop_filter #(
     .ecc_uncorrectable (slice_ecc_uncorrectable[3]),
     .proto_err         (slice_proto_err_pin[3]),
     .inj_arm           (link_inj_arm[3]),
-    .inj_macro         (link_inj_macro[7:6]),
-    .inj_double        (link_inj_double[3]),
-    .inj_bit_a         (link_inj_bit_a[23:18]),
-    .inj_bit_b         (link_inj_bit_b[23:18]),
+    .inj_macro         (inj_macro),
+    .inj_double        (inj_double),
+    .inj_bit_a         (inj_bit_a),
+    .inj_bit_b         (inj_bit_b),
     .inj_done          (slice_inj_done[3]),
     .pc_valid          (link_pc_valid[3]),
     .pc_ready          (link_pc_ready[3]),
-    .pc_set            (link_pc_set[31:24]),
+    .pc_set            (pc_set),
     .bist_en           (link_bist_en[3]),
     .bist_ce           (link_bist_ce[3]),
     .bist_we           (link_bist_we[3]),

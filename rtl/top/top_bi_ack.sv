@@ -15,12 +15,12 @@ module top_bi_ack #(
 
   // PENDING RESULTS DELIVERED, THE SAME FLOPS THAT DRIVE DV
   input  logic [3:0]   done_valid,
-  input  logic [19:0]  done_entry,
+  input  logic [4:0]   done_entry,
 
-  // SLICE ACKNOWLEDGE PORTS, PACKED BY SLICE
+  // SLICE ACKNOWLEDGE PORTS; ENTRY AND LINE GO TO ALL FOUR SLICES
   output logic [3:0]   ack_valid,
-  output logic [19:0]  ack_entry,
-  output logic [127:0] ack_line,
+  output logic [4:0]   ack_entry,
+  output logic [31:0]  ack_line,
 
   output logic         proto_err
 );
@@ -69,7 +69,7 @@ module top_bi_ack #(
         for (int e = 0; e < PENDING_DEPTH; e++) begin
           if (sent && sent_id == {2'(s), 5'(e)}) begin
             open_bi[s][e] <= 1'b1;
-          end else if (done_valid[s] && done_entry[5*s +: 5] == 5'(e)) begin
+          end else if (done_valid[s] && done_entry == 5'(e)) begin
             open_bi[s][e] <= 1'b0;
           end
         end
@@ -91,10 +91,8 @@ module top_bi_ack #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      ack_entry[5*s +: 5]  <= ack_id_entry;
-      ack_line[32*s +: 32] <= port_data[33:2];
-    end
+    ack_entry <= ack_id_entry;
+    ack_line  <= port_data[33:2];
   end
 
 endmodule

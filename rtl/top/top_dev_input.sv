@@ -50,39 +50,45 @@ module top_dev_input (
   logic          write_ptr;
   logic          read_ptr;
   logic [1:0]    count;
-  logic [1:0]    count_next;
-  logic [1:0]    held_next;
   logic          empty;
   logic          push;
   logic          buffer_pop;
 
-  assign empty      = (count == 2'd0);
   assign buffer_pop = head_pop && !empty;
   assign push       = port_valid && !(empty && head_pop);
 
-  always_comb begin
-    count_next = count;
-    if (push && !buffer_pop) begin
-      count_next = count + 1'b1;
-    end else if (buffer_pop && !push) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // NEXT COUNT
+  // The pop is decided late in the cycle, so both outcomes are prepared
+  // and the pop only selects between them.
+  logic [1:0] count_stay;
+  logic [1:0] count_pop;
+  logic [1:0] count_next;
+  logic [1:0] incoming;
+  logic       ready_stay;
+  logic       ready_pop;
+
+  assign count_stay = count + {1'b0, port_valid};
+  assign count_pop  = empty ? count : count + {1'b0, port_valid} - 2'd1;
+  assign count_next = head_pop ? count_pop : count_stay;
 
   // Ready stays high while at most one request is held after this edge,
   // counting the one that may arrive in the port flop. Port flop and buffer
   // then never hold more than three.
-  assign held_next = count_next + {1'b0, dev_req_valid && dev_req_ready};
+  assign incoming   = {1'b0, dev_req_valid && dev_req_ready};
+  assign ready_stay = (count_stay + incoming) <= 2'd1;
+  assign ready_pop  = (count_pop + incoming) <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr     <= 1'b0;
       read_ptr      <= 1'b0;
       count         <= '0;
+      empty         <= 1'b1;
       dev_req_ready <= 1'b0;
     end else begin
       count         <= count_next;
-      dev_req_ready <= accept && (held_next <= 2'd1);
+      empty         <= (count_next == 2'd0);
+      dev_req_ready <= accept && (head_pop ? ready_pop : ready_stay);
       if (push) begin
         write_ptr <= !write_ptr;
       end

@@ -71,14 +71,16 @@ module top_host_input (
     end
   end
 
-  always_comb begin
-    count_next = count;
-    if (push && !buffer_pop) begin
-      count_next = count + 1'b1;
-    end else if (buffer_pop && !push) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // The pop is decided late in the cycle, so both outcomes are prepared
+  // and the pop only selects between them.
+  logic       push_stay;
+  logic [3:0] count_stay;
+  logic [3:0] count_pop;
+
+  assign push_stay  = port_request && !full;
+  assign count_stay = count + {3'd0, push_stay};
+  assign count_pop  = empty ? count : count + {3'd0, push_stay} - 4'd1;
+  assign count_next = head_pop ? count_pop : count_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -48,15 +48,28 @@ module top_inflight (
   // Each port owns one free entry, chosen a cycle ahead. The entries that
   // were offered in the last cycle are held back from the search, because
   // whether they were taken is only known at the edge.
+  logic         host_offered;
+  logic         dev_offered;
   logic [N-1:0] host_offer;
   logic [N-1:0] dev_offer;
-  logic [N-1:0] host_taken;       // offer taken at the last edge
-  logic [N-1:0] dev_taken;
+  logic [4:0]   host_taken_id;    // offer taken at the last edge
+  logic [4:0]   dev_taken_id;
   logic         host_took;
   logic         dev_took;
+  logic [N-1:0] host_taken;
+  logic [N-1:0] dev_taken;
   logic         single_to_host;
 
-  assign valid_now = valid | (host_taken & {N{host_took}}) | (dev_taken & {N{dev_took}});
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      host_offer[i] = host_offered && (host_ifid == 5'(i));
+      dev_offer[i]  = dev_offered && (dev_ifid == 5'(i));
+      host_taken[i] = host_took && (host_taken_id == 5'(i));
+      dev_taken[i]  = dev_took && (dev_taken_id == 5'(i));
+    end
+  end
+
+  assign valid_now = valid | host_taken | dev_taken;
   assign empty     = (valid_now == '0);
 
   // MATCH
@@ -85,9 +98,9 @@ module top_inflight (
   assign tie         = run && same_line && !host_match;
 
   // DECISION
-  assign host_go = run && host_normal && !host_match && host_space && (host_offer != '0)
+  assign host_go = run && host_normal && !host_match && host_space && host_offered
                    && !(same_line && !host_first);
-  assign dev_go  = run && dev_normal && !dev_match && dev_space && (dev_offer != '0)
+  assign dev_go  = run && dev_normal && !dev_match && dev_space && dev_offered
                    && !(same_line && host_first);
 
   assign host_error_go = run && host_valid && host_error && host_error_space;
@@ -143,8 +156,8 @@ module top_inflight (
   end
 
   always_ff @(posedge clk) begin
-    host_taken <= host_offer;
-    dev_taken  <= dev_offer;
+    host_taken_id <= host_ifid;
+    dev_taken_id  <= dev_ifid;
   end
 
   // SEARCH
@@ -191,20 +204,14 @@ module top_inflight (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_offer     <= '0;
-      dev_offer      <= '0;
+      host_offered   <= 1'b0;
+      dev_offered    <= 1'b0;
       single_to_host <= 1'b1;
     end else begin
-      if (none_free) begin
-        host_offer <= '0;
-        dev_offer  <= '0;
-      end else if (one_free) begin
-        host_offer     <= single_to_host ? lowest : '0;
-        dev_offer      <= single_to_host ? '0 : lowest;
+      host_offered <= !none_free && (!one_free || single_to_host);
+      dev_offered  <= !none_free && (!one_free || !single_to_host);
+      if (!none_free && one_free) begin
         single_to_host <= !single_to_host;
-      end else begin
-        host_offer <= lowest;
-        dev_offer  <= highest;
       end
     end
   end

@@ -182,13 +182,20 @@ module top_lookup_queue (
   end
 
   // CREDIT COUNT
+  // The send is decided late, so it only selects between two sums.
+  logic [3:0] credits_kept;
+  logic [3:0] credits_after_send;
+
+  assign credits_kept       = credits + {3'd0, credit_back};
+  assign credits_after_send = credits + {3'd0, credit_back} - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_back <= 1'b0;
       credits     <= 4'(CREDITS);
     end else begin
       credit_back <= lk_credit;
-      credits     <= credits - {3'd0, send} + {3'd0, credit_back};
+      credits     <= send ? credits_after_send : credits_kept;
     end
   end
 

@@ -1,7 +1,8 @@
 // Round-robin merge of several response sources into one output register.
 module top_merge #(
-  parameter int N = 5,
-  parameter int W = 32
+  parameter int N    = 5,
+  parameter int W    = 32,
+  parameter bit SKID = 1'b1
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -37,7 +38,8 @@ module top_merge #(
   assign source_pop = grant & {N{stage_ready}};
 
   top_out_stage #(
-    .W (W)
+    .W    (W),
+    .SKID (SKID)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -20,10 +20,10 @@ module top_meta_ctrl #(
   input  logic         meta_rsp_valid,
   input  logic [15:0]  meta_rsp_data,
 
-  // REFETCH RESULTS TO THE SLICES
+  // REFETCH RESULTS; ENTRY AND STATE GO TO ALL FOUR SLICES
   output logic [3:0]   mr_valid,
-  output logic [19:0]  mr_entry,
-  output logic [7:0]   mr_state,
+  output logic [4:0]   mr_entry,
+  output logic [1:0]   mr_state,
 
   // REGISTER FILES
   output logic         spill_we,
@@ -339,10 +339,8 @@ module top_meta_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      mr_entry[5*s +: 5] <= rsp_entry;
-      mr_state[2*s +: 2] <= rsp_mapped;
-    end
+    mr_entry <= rsp_entry;
+    mr_state <= rsp_mapped;
   end
 
   assign empty = (head_valid == '0) && spill_empty && refetch_empty && stage_empty

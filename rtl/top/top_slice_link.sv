@@ -7,13 +7,8 @@ module top_slice_link (
   input  logic        tracking_lost,
   input  logic        init_start,
   input  logic        inj_arm,
-  input  logic [1:0]  inj_macro,
-  input  logic        inj_double,
-  input  logic [5:0]  inj_bit_a,
-  input  logic [5:0]  inj_bit_b,
   input  logic        pc_valid,
   output logic        pc_ready,       // one-cycle pulse: the slice took the poison clear
-  input  logic [7:0]  pc_set,
   input  logic        bist_en,
   input  logic        bist_ce,
   input  logic        bist_we,
@@ -27,13 +22,8 @@ module top_slice_link (
   output logic        slice_tracking_lost,
   output logic        slice_init_start,
   output logic        slice_inj_arm,
-  output logic [1:0]  slice_inj_macro,
-  output logic        slice_inj_double,
-  output logic [5:0]  slice_inj_bit_a,
-  output logic [5:0]  slice_inj_bit_b,
   output logic        slice_pc_valid,
   input  logic        slice_pc_ready,
-  output logic [7:0]  slice_pc_set,
   output logic        slice_bist_en,
   output logic        slice_bist_ce,
   output logic        slice_bist_we,
@@ -114,11 +104,6 @@ module top_slice_link (
   end
 
   always_ff @(posedge clk) begin
-    slice_inj_macro  <= inj_macro;
-    slice_inj_double <= inj_double;
-    slice_inj_bit_a  <= inj_bit_a;
-    slice_inj_bit_b  <= inj_bit_b;
-    slice_pc_set     <= pc_set;
     slice_bist_addr  <= bist_addr;
     slice_bist_bit   <= bist_bit;
     slice_bist_exp   <= bist_exp;
