@@ -375,6 +375,10 @@ module snoop_filter_tb;
       if (dev_req_ready) fail("dev_req_ready high during BIST");
     end
 
+    // a four-state simulator shows what two-state ones hide
+    if ($isunknown({host_req_credit, host_rsp_valid, host_bi_valid, dev_req_ready, dev_rsp_valid, meta_req_valid}) &&
+        cycle - release_edge > 4)
+      fail("a credit, ready or valid output is unknown after the reset");
     check_holds();
     if (trace) trace_edge();
     if (host_req_credit) take_credit();
@@ -2298,6 +2302,13 @@ module snoop_filter_tb;
     host_op(RD_SHARED, make_line(1, 13, 'hC05));
     host_op(RD_SHARED, make_line(1, 13, 'hC03));
     expect_counters("partner way of the written word");
+
+    // a double injection split over the two ways of a word: two corrected ways
+    line = make_line(3, 15, 'hC06);
+    inject(3, 0, 1'b1, 4, 36);
+    host_op(RD_OWN, line);
+    host_op(RD_SHARED, line);
+    expect_counters("two corrected ways in one lookup");
     case_end();
 
     case_begin("ecc_double_poison");
