@@ -200,17 +200,11 @@ module slice_pending #(
   end
 
   // A lookup that parks behind an entry ending in this same cycle is
-  // replayed at once instead.
+  // replayed at once instead. Only a transfer report can end an entry in a
+  // cycle that allocates, since the pipeline writes one entry a cycle.
   logic behind_ends;
 
-  always_comb begin
-    behind_ends = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if ((write_wait == 5'(k)) && free_now[k]) begin
-        behind_ends = 1'b1;
-      end
-    end
-  end
+  assign behind_ends = dv_ok && (dv_entry == write_wait);
 
   // SEND CHOICE
   // The lowest entry with a back-invalidate or a device result to send is

@@ -126,11 +126,14 @@ module slice_sched #(
     return 6'(flags[0]) + 6'(flags[1]) + 6'(flags[2]) + 6'(flags[3]);
   endfunction
 
-  assign hr_used    = 6'(hr_count) - 6'(hr_pop) + ones(stage_valid & stage_hr) + 6'd1;
-  assign dr_used    = 6'(dr_count) - 6'(dr_pop) + 6'(dr_side_push) + ones(stage_valid & stage_dr) + 6'd1;
-  assign mq_used    = 6'(mq_count) - 6'(mq_pop) + ones(stage_valid & stage_mq) + 6'd1;
+  // The counts leave out this cycle's pop, which comes from a ready input
+  // late in the cycle and only decides a count that sits exactly at the
+  // limit.
+  assign hr_used    = 6'(hr_count) + ones(stage_valid & stage_hr) + 6'd1;
+  assign dr_used    = 6'(dr_count) + 6'(dr_side_push) + ones(stage_valid & stage_dr) + 6'd1;
+  assign mq_used    = 6'(mq_count) + ones(stage_valid & stage_mq) + 6'd1;
   assign retry_used = 6'(retry_count) + ones(stage_valid & stage_retry) + 6'd1;
-  assign bi_used    = 6'(bi_count) - 6'(bi_pop) + 6'(bi_push);
+  assign bi_used    = 6'(bi_count) + 6'(bi_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,12 +144,12 @@ module slice_sched #(
       dr_side_room <= 1'b0;
       bi_room      <= 1'b0;
     end else begin
-      room_hr      <= hr_used < 6'(HR_DEPTH);
-      room_dr      <= dr_used < 6'(DR_DEPTH);
-      room_mq      <= mq_used < 6'(MQ_DEPTH);
+      room_hr      <= (hr_used < 6'(HR_DEPTH)) || (hr_pop && (hr_used == 6'(HR_DEPTH)));
+      room_dr      <= (dr_used < 6'(DR_DEPTH)) || (dr_pop && (dr_used == 6'(DR_DEPTH)));
+      room_mq      <= (mq_used < 6'(MQ_DEPTH)) || (mq_pop && (mq_used == 6'(MQ_DEPTH)));
       room_retry   <= retry_used < 6'(RETRY_DEPTH);
-      dr_side_room <= (dr_used + 6'd1) < 6'(DR_DEPTH);
-      bi_room      <= bi_used < 6'(BI_DEPTH);
+      dr_side_room <= (dr_used < 6'(DR_DEPTH - 1)) || (dr_pop && (dr_used == 6'(DR_DEPTH - 1)));
+      bi_room      <= (bi_used < 6'(BI_DEPTH)) || (bi_pop && (bi_used == 6'(BI_DEPTH)));
     end
   end
 
