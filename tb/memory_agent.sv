@@ -16,7 +16,6 @@ class memory_agent;
   response_t responses[$];
   int        latency_low;
   int        latency_high;
-  longint    last_due;
   longint    reads;
   longint    writes;
 
@@ -28,7 +27,6 @@ class memory_agent;
     this.rng = rng;
     latency_low = 24;
     latency_high = 24;
-    last_due = 0;
     reads = 0;
     writes = 0;
     next_status = -1;
@@ -80,9 +78,22 @@ class memory_agent;
     item.line = line;
     item.data = {status, state_of(line), seq, request[40:39], request[38:34]};
     item.due = now + longint'(rng.range(latency_low, latency_high));
-    if (item.due <= last_due) item.due = last_due + 1;
-    last_due = item.due;
-    responses.push_back(item);
+
+    // Reads of different lines may overtake each other, reads of one line
+    // may not, and one response leaves a cycle.
+    foreach (responses[i]) if (responses[i].line == line && responses[i].due >= item.due) item.due = responses[i].due + 1;
+    while (due_taken(item.due)) item.due++;
+    for (int i = 0; i <= responses.size(); i++) begin
+      if (i == responses.size() || responses[i].due > item.due) begin
+        responses.insert(i, item);
+        break;
+      end
+    end
+  endfunction
+
+  function bit due_taken(longint due);
+    foreach (responses[i]) if (responses[i].due == due) return 1'b1;
+    return 1'b0;
   endfunction
 
   // One response a cycle, in due order; the filter always accepts it.

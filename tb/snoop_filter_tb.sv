@@ -496,8 +496,10 @@ module snoop_filter_tb;
         fail($sformatf("host tag %h: hit %0d disagrees with prior %0d", tag, hit, prior));
     end
 
-    // no grant while the device response for the line waits
+    // no grant while the device response for the line waits; an Error
+    // response made no lookup and holds no line
     if ((code == 2'd0 || code == 2'd1) && dev_rsp_valid && device.outstanding.exists(dev_rsp_data[13:0]) &&
+        !device.outstanding[dev_rsp_data[13:0]].expect_error &&
         device.outstanding[dev_rsp_data[13:0]].line[33:0] == request.line[33:0])
       fail($sformatf("host granted line %s while the device response for it had not transferred",
                      line_text(request.line[33:0])));
@@ -668,7 +670,8 @@ module snoop_filter_tb;
   endfunction
 
   function automatic bit device_line_open(bit [33:0] line);
-    foreach (device.outstanding[t]) if (device.outstanding[t].line[33:0] == line) return 1'b1;
+    foreach (device.outstanding[t])
+      if (!device.outstanding[t].expect_error && device.outstanding[t].line[33:0] == line) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -2374,6 +2377,10 @@ module snoop_filter_tb;
   endtask
 
   task automatic test_random();
+    longint host_start;
+    longint device_start;
+    longint bi_start;
+    longint meta_start;
     memory.latency_low = 8;
     memory.latency_high = 60;
     host.ack_delay_low = 1;
@@ -2390,9 +2397,16 @@ module snoop_filter_tb;
     case_begin("random_concurrent");
     logging = 1'b0;
     error_per_mille = 10;
+    host_start = host_requests;
+    device_start = device_requests;
+    bi_start = bis_seen;
+    meta_start = meta_requests;
     random_traffic(5000);
     error_per_mille = 0;
     wait_quiet(30000);
+    note($sformatf("random_concurrent: %0d host and %0d device requests, %0d back-invalidates, %0d metadata requests",
+                   host_requests - host_start, device_requests - device_start, bis_seen - bi_start,
+                   meta_requests - meta_start));
     logging = 1'b1;
     case_end();
 
