@@ -207,8 +207,10 @@ short stub.
 Top ports and crossings
 -----------------------
 
-The budgets of the top's own functional ports are the specification's. We
-add the ones that it leaves to us:
+The budgets of the top's own functional ports are the specification's for
+``func`` and ``bist``. In ``shift`` the tester drives those ports with the same
+budgets, drivers and loads. We add the ones that the specification leaves to
+us:
 
 .. list-table::
    :header-rows: 1

@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the flops and stitches the chains after the floorplan; the RTL ties scan_out low"
 
+# TEST INPUT
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset arrives synchronized and its bypass sits in the top, so test_mode has no load in the slice"
+
 # SLICE BUDGET
 # The top's share of the clk period at each slice pin. A ready input and the
 # reset get half, the BIST broadcast 30%, everything else 60%.
