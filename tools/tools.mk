@@ -6,6 +6,7 @@ export PNR_THREADS := 4
 SYNTH_SCRIPTS := tools/synth.tcl
 SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit -no_init
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
 # The netlist of global placement, scan chains and port buffers included, against the RTL.
 EQUIVALENCE_SCRIPTS := tools/equivalence.sh tools/drop_port.py
