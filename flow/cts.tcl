@@ -23,9 +23,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -max_skew $::env(CLOCK_SKEW)
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own, of the leaf size, fed from the net above the nearest
-# leaf buffer of its clock. The leaf keeps its load, and the macro is clocked at the registers' time.
-proc leaf_buffers {root} {
+# Each macro clock pin gets a copy of the nearest leaf cell of its clock, a buffer or an inverter of the
+# leaf size, fed from the net above that leaf. The leaf keeps its load, and the macro is clocked with
+# the registers' polarity and at their time.
+proc leaf_cells {root} {
   set leaves {}
   set nets [list $root]
   while {[llength $nets]} {
@@ -33,7 +34,7 @@ proc leaf_buffers {root} {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {$out eq "NULL"} continue
       set registers 0
@@ -52,11 +53,12 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
+set hung 0
 foreach item $macro_clocks {
   lassign $item iterm root
-  set leaves [leaf_buffers $root]
+  set leaves [leaf_cells $root]
   if {![llength $leaves]} {
-    error "clock [$root getName] has no leaf buffer for [[$iterm getInst] getName]"
+    error "clock [$root getName] has no leaf cell for [[$iterm getInst] getName]"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -69,13 +71,19 @@ foreach item $macro_clocks {
       set distance $gap
     }
   }
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  $iterm connect [[$nearest findITerm A] getNet]
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [sta::find_pin $pin_name] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clkmacro -net_name clkmacro
-  puts [format "Macro clock %s fed beside %s, %.1f um away" $pin_name [$nearest getName] [expr {$distance / double($dbu)}]]
+  set driver [odb::dbInst_create $block [$nearest getMaster] clkmacro_$hung]
+  set net [odb::dbNet_create $block clkmacro_$hung]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  $driver setLocation $pin_x $pin_y
+  $driver setPlacementStatus PLACED
+  incr hung
+  puts [format "Macro clock %s/%s fed by a copy of %s (%s), %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$nearest getName] [[$nearest getMaster] getName] [expr {$distance / double($dbu)}]]
 }
+global_connect
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE

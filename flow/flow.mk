@@ -97,12 +97,15 @@ define run_stage
   echo "$$(( $$(date +%s) - start )) s" > build/$*/logs/$(1).time
 endef
 
+# Every layout stage reads the kit script and the tools' own settings.
+layout_kit = flow/kit.tcl $(LAYOUT_SETTINGS)
 kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
 STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image views image checks equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
   build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
-  build/%/5_3_fill.odb build/%/6_final.odb build/%/views/abstract.lef
+  build/%/5_3_fill.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef \
+  build/%/6_final.gds build/%/views/abstract.lef build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib
 stamp = flow/stamp.py $@ --text '$(call level_env,$*) $(kit_settings)' $(filter-out FORCE,$^)
 FORCE:
 
@@ -114,32 +117,32 @@ build/%/1_synth.v: build/%/stamps/synth
 	$(call run_stage,1_synth,$(SYNTHESIZE))
 
 # FLOORPLAN
-build/%/stamps/floorplan: build/%/1_synth.v flow/kit.tcl flow/$$*/floorplan.tcl $$(call macro_lefs,$$*) FORCE
+build/%/stamps/floorplan: build/%/1_synth.v $(layout_kit) flow/$$*/floorplan.tcl $$(call macro_lefs,$$*) FORCE
 	@$(stamp)
 build/%/2_1_floorplan.odb: build/%/stamps/floorplan
 	$(call run_stage,2_1_floorplan,$(LAYOUT) flow/$*/floorplan.tcl)
 
 # SCAN REPLACEMENT
-build/%/stamps/scan: build/%/2_1_floorplan.odb flow/kit.tcl flow/scan_replace.tcl FORCE
+build/%/stamps/scan: build/%/2_1_floorplan.odb $(layout_kit) flow/scan_replace.tcl FORCE
 	@$(stamp)
 build/%/2_2_scan.odb: build/%/stamps/scan
 	$(call run_stage,2_2_scan,$(LAYOUT) flow/scan_replace.tcl)
 
 # POWER GRID
-build/%/stamps/pdn: build/%/2_2_scan.odb flow/kit.tcl flow/$$*/pdn.tcl FORCE
+build/%/stamps/pdn: build/%/2_2_scan.odb $(layout_kit) flow/$$*/pdn.tcl FORCE
 	@$(stamp)
 build/%/2_3_pdn.odb: build/%/stamps/pdn
 	$(call run_stage,2_3_pdn,$(LAYOUT) flow/$*/pdn.tcl)
 
 # GLOBAL PLACEMENT, PORTS AND SCAN CHAINS
-build/%/stamps/gpl: build/%/2_3_pdn.odb flow/kit.tcl flow/place_global.tcl flow/scan_stitch.tcl \
+build/%/stamps/gpl: build/%/2_3_pdn.odb $(layout_kit) flow/place_global.tcl flow/scan_stitch.tcl \
     flow/$$*/pins.tcl FORCE
 	@$(stamp)
 build/%/3_1_place_gp.odb: build/%/stamps/gpl
 	$(call run_stage,3_1_place_gp,$(LAYOUT) flow/place_global.tcl)
 
 # DETAILED PLACEMENT
-build/%/stamps/place: build/%/3_1_place_gp.odb flow/kit.tcl flow/place_detail.tcl FORCE
+build/%/stamps/place: build/%/3_1_place_gp.odb $(layout_kit) flow/place_detail.tcl FORCE
 	@$(stamp)
 build/%/3_2_place.odb: build/%/stamps/place
 	$(call run_stage,3_2_place,$(LAYOUT) flow/place_detail.tcl)
@@ -149,32 +152,32 @@ build/%/3_2_place.odb: build/%/stamps/place
 # From here on each stage times the slow and the fast corner together, and the fast views of the macros
 # count among its inputs.
 corner_libs = $(call macro_libs,$(1),slow) $(call macro_libs,$(1),fast)
-build/%/stamps/cts: build/%/3_2_place.odb flow/kit.tcl flow/cts.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) FORCE
+build/%/stamps/cts: build/%/3_2_place.odb $(layout_kit) flow/cts.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) FORCE
 	@$(stamp)
 build/%/4_1_cts.odb: build/%/stamps/cts
 	$(call run_stage,4_1_cts,TIMING_CORNERS="slow fast" $(LAYOUT) flow/cts.tcl)
 
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
-build/%/stamps/grt: build/%/4_1_cts.odb flow/kit.tcl flow/route_global.tcl $$(call level_sdcs,$$*) \
+build/%/stamps/grt: build/%/4_1_cts.odb $(layout_kit) flow/route_global.tcl $$(call level_sdcs,$$*) \
     $$(call corner_libs,$$*) FORCE
 	@$(stamp)
 build/%/5_1_grt.odb: build/%/stamps/grt
 	$(call run_stage,5_1_grt,TIMING_CORNERS="slow fast" $(LAYOUT) flow/route_global.tcl)
 
 # DETAILED ROUTE
-build/%/stamps/route: build/%/5_1_grt.odb flow/kit.tcl flow/route_detail.tcl $$(call corner_libs,$$*) FORCE
+build/%/stamps/route: build/%/5_1_grt.odb $(layout_kit) flow/route_detail.tcl $$(call corner_libs,$$*) FORCE
 	@$(stamp)
 build/%/5_2_route.odb: build/%/stamps/route
 	$(call run_stage,5_2_route,TIMING_CORNERS="slow fast" $(LAYOUT) flow/route_detail.tcl)
 
 # FILL
-build/%/stamps/fill: build/%/5_2_route.odb flow/kit.tcl flow/fill.tcl FORCE
+build/%/stamps/fill: build/%/5_2_route.odb $(layout_kit) flow/fill.tcl FORCE
 	@$(stamp)
 build/%/5_3_fill.odb: build/%/stamps/fill
 	$(call run_stage,5_3_fill,TIMING_CORNERS="slow fast" $(LAYOUT) flow/fill.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-build/%/stamps/final: build/%/5_3_fill.odb flow/kit.tcl flow/final.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) \
+build/%/stamps/final: build/%/5_3_fill.odb $(layout_kit) flow/final.tcl $$(call level_sdcs,$$*) $$(call corner_libs,$$*) \
     FORCE
 	@$(stamp)
 build/%/6_final.odb: build/%/stamps/final
@@ -192,7 +195,7 @@ build/%/6_final.gds: build/%/stamps/gds
 
 # TIMING BY MODE
 # Each mode's constraints on the placed design at the slow corner, and on the routed one at both.
-build/%/stamps/timing: build/%/3_2_place.odb flow/kit.tcl flow/report_timing.tcl $$(call level_sdcs,$$*) FORCE
+build/%/stamps/timing: build/%/3_2_place.odb $(layout_kit) flow/report_timing.tcl $$(call level_sdcs,$$*) FORCE
 	@$(stamp)
 build/%/reports/timing.txt: build/%/stamps/timing
 	$(call run_stage,timing_func,TIMING_STAGE=3_2_place MODE=func $(LAYOUT) flow/report_timing.tcl)
@@ -200,7 +203,7 @@ build/%/reports/timing.txt: build/%/stamps/timing
 	$(call run_stage,timing_shift,TIMING_STAGE=3_2_place MODE=shift $(LAYOUT) flow/report_timing.tcl)
 	@grep -h "^TIMING" build/$*/logs/timing_*.log > $@
 
-build/%/stamps/final_timing: build/%/6_final.odb build/%/6_final.spef flow/kit.tcl flow/report_timing.tcl \
+build/%/stamps/final_timing: build/%/6_final.odb build/%/6_final.spef $(layout_kit) flow/report_timing.tcl \
     $$(call level_sdcs,$$*) $$(call corner_libs,$$*) FORCE
 	@$(stamp)
 build/%/reports/final_timing.txt: build/%/stamps/final_timing
@@ -215,7 +218,7 @@ build/%/reports/final_timing.txt: build/%/stamps/final_timing
 # ABSTRACT
 # The routed block's LEF and one timing view a corner, each corner in a session of its own, since with
 # several corners loaded the fast view would take the slow clock-to-output.
-build/%/stamps/views: build/%/6_final.odb build/%/6_final.spef flow/kit.tcl flow/views.tcl $$(call level_sdcs,$$*) FORCE
+build/%/stamps/views: build/%/6_final.odb build/%/6_final.spef $(layout_kit) flow/views.tcl $$(call level_sdcs,$$*) FORCE
 	@$(stamp)
 build/%/views/abstract.lef: build/%/stamps/views
 	@mkdir -p build/$*/views
@@ -243,7 +246,7 @@ build/%/routed.png: build/%/stamps/routed_image
 # Macros out of place, open supply pins and scan chains out of bounds; then, for the flow's constraints
 # and each mode's, names that match nothing and unconstrained endpoints. Each check has a report of its
 # own, so make -k shows every fault at once.
-build/%/stamps/checks: build/%/3_1_place_gp.odb flow/kit.tcl flow/check_layout.tcl flow/check_constraints.tcl \
+build/%/stamps/checks: build/%/3_1_place_gp.odb $(layout_kit) flow/check_layout.tcl flow/check_constraints.tcl \
     $$($$*_SDC) $$(call mode_sdcs,$$*) FORCE
 	@$(stamp)
 build/%/reports/check_layout.txt: build/%/stamps/checks

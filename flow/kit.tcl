@@ -32,6 +32,14 @@ set_dont_use $::env(DONT_USE)
 set_thread_count $::env(PNR_THREADS)
 
 # STAGES
+# The make fragment of the tools may name settings of the layout tool's own, which every stage reads
+# once its database is open.
+proc source_settings {} {
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS)/$name.odb
   write_def $::env(RESULTS)/$name.def
@@ -44,6 +52,7 @@ proc save_stage {name} {
 # again after.
 proc open_stage {name {parasitics ""}} {
   read_db $::env(RESULTS)/$name.odb
+  source_settings
   source $::env(RC_TCL)
   # The platform prices clock wires at 51 ohm/um, while the tree runs on M4 to M6 (M5 has 19).
   set_wire_rc -clock -layer M5

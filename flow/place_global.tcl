@@ -2,9 +2,10 @@ source flow/kit.tcl
 open_stage 2_3_pdn
 
 # DENSITY
-# Cells may fill the free rows up to ten points over their own share of them, and to half at least.
+# Cells may fill the free rows up to ten points over their own share of them, and to 40% at least.
 # A lower target spreads sparse logic, such as the top's band, over the whole core and stretches its
-# paths.
+# paths (the host input path missed by 134 ps at the share alone). At 50% the band packed under the
+# middle slices, and the wires to the slices' pins overflowed the horizontal layers there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_area 0.0
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set density [expr {min(0.9, max(0.5, $cell_area / $row_area + 0.1))}]
+set density [expr {min(0.9, max(0.4, $cell_area / $row_area + 0.1))}]
 puts [format "Cells take %.1f%% of the rows; placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 # FIRST PLACEMENT

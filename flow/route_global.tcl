@@ -3,10 +3,27 @@ set ::clock_tree_built 1
 open_stage 4_1_cts -placement
 
 # GLOBAL ROUTE
-# A quarter of each layer is kept for the detailed router, as the platform does. Overflow stops the
-# stage, since the detailed route would not close.
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
-global_route -verbose -congestion_report_file $::env(REPORTS)/congestion_route.rpt
+# A quarter of M2 and M3, where the cells' pins are reached, is kept for the detailed router, as the
+# platform does for every layer, and 15% of the layers above. The top's band overflowed by a track or
+# two wherever its logic met the strap pairs of M5, whose via stacks down to the rails take horizontal
+# tracks. The router's final congestion table ends with the overflow over all layers; a route without
+# that line, or with any overflow, stops the stage, since the detailed route would not close.
+proc route_without_overflow {report args} {
+  file delete $report
+  tee -variable log [list global_route -congestion_report_file $report {*}$args]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)$} $log -> horizontal vertical total]} {
+    error "global routing printed no congestion table"
+  }
+  if {$total != 0} {
+    error "global routing leaves an overflow of $total tracks ($horizontal horizontal, $vertical vertical at most on one edge)"
+  }
+  puts "Global route overflow: 0"
+}
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top 0.15
+route_without_overflow $::env(REPORTS)/congestion_route.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_routed
@@ -18,7 +35,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+route_without_overflow $::env(REPORTS)/congestion_repair.rpt -end_incremental -verbose -allow_congestion
 check_placement -verbose
 
 # ANTENNAS

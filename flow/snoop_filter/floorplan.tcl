@@ -54,6 +54,22 @@ foreach name $slices {
   set x [expr {$x + $slice_width + $channel}]
 }
 
+# CHANNELS
+# The placer would fill the channels between the slices and at both ends with logic, whose wires then
+# overflow the horizontal layers at the channels' mouths. Soft blockages keep the placement out of
+# them; the clock tree and repair may still put cells there.
+set edges [list [$core xMin]]
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  lappend edges [$box xMin] [$box xMax]
+  set slice_bottom [$box yMin]
+}
+lappend edges [$core xMax]
+foreach {left right} $edges {
+  set blockage [odb::dbBlockage_create $block $left $slice_bottom $right [$core yMax]]
+  $blockage setSoft
+}
+
 # REGISTER FILES
 # The spill and refetch queues stand between the stretches of the south edge that hold the metadata
 # request and response pins, with their pins facing each other across a channel for the metadata arbiter,
@@ -81,9 +97,13 @@ foreach name $queues orientation {MY R0} {
 }
 
 # TAPS
+# Rows stop 2.16 um beside a macro and 6.48 um (24 rows) below and above it. The strip under the slices
+# is then free of cells, rails and their vias, and leaves every horizontal layer to the wires from the
+# slices' pins, which overflowed the global route where the band's logic reached the slices.
 set row_halo 2.16
+set row_halo_y 6.48
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $row_halo -halo_width_y $row_halo
+  -halo_width_x $row_halo -halo_width_y $row_halo_y
 
 # UTILIZATION
 set area {}
