@@ -1170,6 +1170,7 @@ module snoop_filter_tb;
     case_park_order();
     case_evict_under_bi();
     case_same_set_stream();
+    case_park_race();
     case_pending_overflow();
   endtask
 
@@ -1854,6 +1855,53 @@ module snoop_filter_tb;
       expect_host(ops[i], lines[i], tag);
     end
     settle();
+    close_case();
+  endtask
+
+  // A second lookup to X reaches the slice around the cycle in which the
+  // entry that owns X ends (its device response transfers). Whether it parks
+  // or not, it must be answered, after that response.
+  task automatic case_park_race();
+    bit [33:0] line_x;
+    bit [15:0] tag_h;
+    bit [13:0] tag_d;
+    bit [13:0] tag_second;
+    int waited;
+    int index;
+    case_begin("park_race");
+    index = 0;
+    for (int offset = -12; offset <= 12; offset++) begin
+      for (int second_host = 0; second_host < 2; second_host++) begin
+        clear_logs();
+        line_x = make_line(index % 4, 210 + index / 4, 'h7A0 + index);
+        index++;
+        host_op(RD_OWN, line_x);
+        dev_rsp_hold = 1'b1;
+        expect_device(DEV_WRITE, line_x, tag_d);
+        waited = 0;
+        while (!(dev_rsp_valid && dev_rsp_data[13:0] == tag_d) && waited < 600) begin
+          tick();
+          waited++;
+        end
+        if (waited >= 600) fail("device response never offered");
+        if (offset < 0) begin
+          if (second_host) expect_host(RD_SHARED, line_x, tag_h);
+          else expect_device(DEV_READ, line_x, tag_second);
+          tick(-offset);
+          dev_rsp_hold = 1'b0;
+        end else begin
+          dev_rsp_hold = 1'b0;
+          tick(offset);
+          if (second_host) expect_host(RD_SHARED, line_x, tag_h);
+          else expect_device(DEV_READ, line_x, tag_second);
+        end
+        settle(3000);
+        if (!all_quiet()) begin
+          fail($sformatf("second lookup %0d cycles from the end of the entry never answered", offset));
+          recover();
+        end
+      end
+    end
     close_case();
   endtask
 
