@@ -1153,6 +1153,7 @@ module snoop_filter_tb;
   task automatic test_directed();
     start_up();
     clear_tracking_lost();
+    case_register_map();
     case_outcome_tables();
     case_dev_read_shared_hit();
     case_error_responses();
@@ -1172,6 +1173,31 @@ module snoop_filter_tb;
     case_same_set_stream();
     case_park_race();
     case_pending_overflow();
+  endtask
+
+  // addresses outside the map and unaligned ones end with pslverr
+  task automatic case_register_map();
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit [11:0] bad[$];
+    case_begin("register_map");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(REG_STATUS, 32'h7F, 32'h1, "STATUS after the start-up");
+    expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads 0");
+    expect_register(REG_BIST_FAIL, 32'h003F_FFFF, 32'h0, "BIST_FAIL before any BIST");
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'h0, "ECC_CORRECTED after reset");
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'h0, "ECC_UNCORRECTABLE after reset");
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT arm after reset");
+    bad = '{12'h020, 12'h024, 12'h100, 12'hFFC, 12'h001, 12'h006, 12'h00B};
+    foreach (bad[i]) begin
+      apb_access(1'b0, bad[i], 32'h0, data, error, completed);
+      if (!completed || !error) fail($sformatf("read of %h: completed %0d pslverr %0d", bad[i], completed, error));
+      apb_access(1'b1, bad[i], 32'hFFFF_FFFF, data, error, completed);
+      if (!completed || !error) fail($sformatf("write of %h: completed %0d pslverr %0d", bad[i], completed, error));
+    end
+    expect_register(REG_STATUS, 32'h7F, 32'h1, "STATUS after the refused accesses");
+    close_case();
   endtask
 
   // every row of the host and device outcome tables, with the victim rules
