@@ -72,7 +72,7 @@ foreach item $macro_clocks {
     }
   }
   set driver [odb::dbInst_create $block [$nearest getMaster] clkmacro_$hung]
-  set net [odb::dbNet_create $block clkmacro_$hung]
+  set net [odb::dbNet_create $block clkmacro_${hung}_out]
   $net setSigType CLOCK
   [$driver findITerm A] connect [[$nearest findITerm A] getNet]
   [$driver findITerm Y] connect $net

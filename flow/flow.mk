@@ -5,7 +5,7 @@
 .PHONY: FORCE flow ci-flow
 
 LEVELS := snoop_slice snoop_filter
-STAGES := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image views image
+STAGES := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image ir views image
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -100,7 +100,7 @@ endef
 # Every layout stage reads the kit script and the tools' own settings.
 layout_kit = flow/kit.tcl $(LAYOUT_SETTINGS)
 kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
-STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image views image checks equivalence
+STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image ir views image checks equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
   build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
@@ -215,6 +215,38 @@ build/%/reports/final_timing.txt: build/%/stamps/final_timing
 	  $(LAYOUT) flow/report_timing.tcl)
 	@grep -h "^TIMING" build/$*/logs/final_timing_*.log > $@
 
+# SUPPLY DROP
+# An estimate of the flow's own at the typical corner; the slice is fed along its pins and the top at the
+# bumps that its sign-off configuration lists.
+snoop_slice_IR_SOURCES =
+snoop_filter_IR_SOURCES = signoff/snoop_filter_bumps.toml
+build/%/stamps/ir: build/%/6_final.odb build/%/6_final.spef $(layout_kit) flow/ir_drop.tcl signoff/%.limits.toml \
+    $$($$*_IR_SOURCES) $$(call level_sdcs,$$*) FORCE
+	@$(stamp)
+build/%/reports/ir.txt: build/%/stamps/ir
+	$(call run_stage,ir_drop,VIEW_CORNER=typical IR_SOURCES=$($*_IR_SOURCES) $(LAYOUT) flow/ir_drop.tcl)
+	@grep -h "^IR" build/$*/logs/ir_drop.log > $@
+
+# FLAT TIMING
+# The top with each slice copy's own routed netlist and parasitics, in every mode at both corners. The
+# kit's macros of both levels are read; the slice's own views are not.
+FLAT_MACROS = $(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))
+flat_env = FLAT_TOP=snoop_filter FLAT_BLOCK=snoop_slice \
+  FLAT_MACRO_LIB="$(foreach macro,$(FLAT_MACROS),$(KIT_LIB)/$(macro).lib)"
+build/flat/stamp: $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/6_final.spef) \
+    flow/flat_timing.tcl $(call level_sdcs,snoop_filter) FORCE
+	@flow/stamp.py $@ --text '$(flat_env) $(kit_settings)' $(filter-out FORCE,$^)
+build/flat/timing.txt: build/flat/stamp
+	@mkdir -p build/flat/logs
+	@for mode in $(snoop_filter_MODES); do \
+	  echo "== flat $$mode"; \
+	  $(flat_env) MODE=$$mode $(LAYOUT) flow/flat_timing.tcl > build/flat/logs/$$mode.log 2>&1 \
+	    || { tail -20 build/flat/logs/$$mode.log; exit 1; }; \
+	done
+	@grep -h "^FLAT" $(foreach mode,$(snoop_filter_MODES),build/flat/logs/$(mode).log) > $@
+flat: build/flat/timing.txt
+.PHONY: flat
+
 # ABSTRACT
 # The routed block's LEF and one timing view a corner, each corner in a session of its own, since with
 # several corners loaded the fast view would take the slow clock-to-output.
@@ -296,11 +328,15 @@ $(foreach level,$(LEVELS),$(eval $(level)-final_timing: build/$(level)/reports/f
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views/abstract.lef))
 $(foreach level,$(LEVELS),$(eval $(level)-image: build/$(level)/placed.png))
 $(foreach level,$(LEVELS),$(eval $(level)-routed_image: build/$(level)/routed.png))
+$(foreach level,$(LEVELS),$(eval $(level)-ir: build/$(level)/reports/ir.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-checks: build/$(level)/reports/checks.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/reports/equivalence.txt))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) checks equivalence))
 
-flow: snoop_slice-timing snoop_slice-image snoop_filter-timing snoop_filter-image
+# Both levels to GDS with their timing by mode, pictures and supply drop, the slice's views, and the
+# flat timing of the assembly.
+flow: $(foreach level,$(LEVELS),$(addprefix $(level)-,timing image gds final_timing routed_image ir)) \
+  snoop_slice-views flat
 
 # The slice from synthesis through global placement, its checks, and the proof of its netlist.
 ci-flow: snoop_slice-checks snoop_slice-equivalence

@@ -109,7 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         && [dict get $domain [$flop getName]] ne [dict get $domain [$previous_flop getName]]} {
       # Lockup latch on the launching clock, open while that clock is low.
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_$chain]
-      set latched [odb::dbNet_create $block scan_lockup_$chain]
+      set latched [odb::dbNet_create $block scan_lockup_${chain}_q]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm Q] connect $latched
