@@ -1,7 +1,5 @@
 // Anglerfish-SF snoop filter: four slices behind the request router, in-flight table and response merge.
-module snoop_filter #(
-  parameter int PENDING_DEPTH = 16
-) (
+module snoop_filter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
@@ -52,6 +50,9 @@ module snoop_filter #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [59:0] scan_out
 );
+
+  // The slices are hardened with their default depth, so the top's own tables follow it here.
+  localparam int PENDING_DEPTH = 16;
 
   // RESETS
   logic core_rst_n;         // rst_n in clk
@@ -825,9 +826,7 @@ module snoop_filter #(
                        && meta_empty && !host_valid && !dev_valid;
 
   // SLICES
-  snoop_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice0 (
+  snoop_slice u_slice0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -906,9 +905,7 @@ module snoop_filter #(
     .bist_clear        (link_bist_clear[0]),
     .bist_fail         (slice_bist_fail[4:0])
   );
-  snoop_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice1 (
+  snoop_slice u_slice1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -988,9 +985,7 @@ module snoop_filter #(
     .bist_fail         (slice_bist_fail[9:5])
   );
 
-  snoop_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice2 (
+  snoop_slice u_slice2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -1070,9 +1065,7 @@ module snoop_filter #(
     .bist_fail         (slice_bist_fail[14:10])
   );
 
-  snoop_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice3 (
+  snoop_slice u_slice3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
