@@ -77,6 +77,11 @@ Host requests
 
 Victim choice, in order: the lowest-numbered invalid way; else the tree-PLRU
 victim; else, when that way is excluded, the lowest-numbered way that is not.
+The PLRU tree of a set has bit 0 at the root, bits 1 and 2 for the halves and
+bits 3 to 6 for the pairs. A bit at 0 points the victim to the lower-numbered
+ways, and a touch points every bit on the way's path away from it. A touch
+that leaves the tree as it was is not written. ``Evict`` does not touch the
+tree.
 A way is excluded when it is poisoned, or when an open pending entry holds it
 (a back-invalidate of a tracked line). If every way is excluded, the lookup is
 retried later. A hit with no state change writes the PLRU macro alone.
@@ -135,7 +140,18 @@ A device request first checks the set. In order:
 After a back-invalidate is acknowledged, the slice runs an update pass. It
 invalidates the way whose tag matches the line, if there is one, and sends
 ``WriteClear`` for the line. Only then does it send the device response. The
-update finds the line by its tag, not by a way number.
+update finds the line by its tag, not by a way number. A device hit in a set
+with a poisoned way reports the hit way in ``way``, and that way is held
+against victim choice like any other tracked line under back-invalidate.
+
+The slice counts a ``BIAck`` only for an entry whose back-invalidate has been
+sent and whose line matches, a refetch result only for an entry that waits for
+one, and a delivery report only for an entry whose device response has been
+sent. Anything else, an entry number beyond the table included, pulses
+``proto_err`` and is ignored. The top keeps a back-invalidate open from its
+transfer on ``host_bi_`` until the device response of its entry has been
+delivered, and checks the ``BIAck`` fields that it can (tag bits [15:7], line
+bits [45:34], the slice in line bits [1:0] and that the ``bi_id`` is open).
 
 Device lookups do not touch the PLRU state.
 
@@ -205,7 +221,12 @@ the top on one ordered channel. Writes go into the spill queue (128 entries on
 is written, which is after every older spill from its slice. The metadata
 arbiter sends the refetch at the head of its queue once every spill older than
 that pointer has been sent, and otherwise the spill at the head of the spill
-queue. A refetch therefore never overtakes a spill of its own line.
+queue. A refetch therefore never overtakes a spill of its own line. While the
+refetch queue holds an entry, spills are sent only against a head refetch that
+is present and still waiting, so spills pause for the cycles in which the
+refetch queue's first word is read. ``seq`` counts requests in issue order.
+A metadata response with a wrong ``seq``, a reserved status, or for an entry
+with no open read sets ``protocol_error`` and is still passed on.
 
 Response merge. Slice results reach ``host_rsp_``, ``dev_rsp_`` and
 ``host_bi_`` through small queues, round robin between the slices, with
