@@ -91,6 +91,21 @@ class memory_agent;
     end
   endfunction
 
+  // a response for an entry with no read open, as a faulty controller would send
+  function void unsolicited(bit [1:0] slice, bit [4:0] entry, longint now);
+    response_t item;
+    item.line = '0;
+    item.data = {2'd0, 2'd2, 5'd0, slice, entry};
+    item.due = now + 2;
+    while (due_taken(item.due)) item.due++;
+    for (int i = 0; i <= responses.size(); i++) begin
+      if (i == responses.size() || responses[i].due > item.due) begin
+        responses.insert(i, item);
+        break;
+      end
+    end
+  endfunction
+
   function bit due_taken(longint due);
     foreach (responses[i]) if (responses[i].due == due) return 1'b1;
     return 1'b0;

@@ -1604,6 +1604,13 @@ module snoop_filter_tb;
     device_op(DEV_WRITE, make_line(1, 96, 'h564), 1);
     expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "unreadable metadata status");
 
+    // a response for an entry with no read open is reported and changes nothing
+    memory.unsolicited(2'd1, 5'd3, cycle);
+    tick(40);
+    expect_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "metadata response for an entry with no read open");
+    reg_write(REG_CONTROL, 32'h4);
+    device_op(DEV_READ, make_line(1, 96, 'h566));
+
     // an acknowledgement naming another line is ignored
     malformed_ack(make_line(1, 97, 'h565), 1'b1);
     close_case();
