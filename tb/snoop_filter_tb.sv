@@ -279,7 +279,7 @@ module snoop_filter_tb;
     last_progress = cycle;
   endfunction
 
-  // FIELD HELPERS
+  // LINE FIELDS
   function automatic bit [33:0] make_line(int slice, int set, int tag);
     return {24'(tag), 8'(set), 2'(slice)};
   endfunction
@@ -784,7 +784,7 @@ module snoop_filter_tb;
     expect_register(REG_STATUS, 32'd1 << position, {31'd0, value} << position, what);
   endtask
 
-  // SEQUENCE HELPERS
+  // SEQUENCE STEPS
   task automatic tick(int count = 1);
     repeat (count) @(negedge clk);
   endtask

@@ -51,7 +51,7 @@ class snoop_ref;
   bit [5:0] inject_bit_a;
   bit [5:0] inject_bit_b;
 
-  // metadata requests made by the last call, in issue order
+  // metadata requests made by the last call, in the order sent
   meta_t meta_out[$];
 
   function new();
