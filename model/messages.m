@@ -17,6 +17,7 @@ const
   RSP_SLOTS     : 1;
   BI_SLOTS      : 1;
   ARRIVE_MAX    : 3;
+  DEV_SLICE1    : true;   -- the device also writes line 2
 
   NONE   : 0;
   SHARED : 1;
@@ -141,15 +142,16 @@ var
 
 -- TRAFFIC
 -- Line 2 only has to put slice 1's clears and refetches among slice 0's
--- spills, and the device uses line 0 for both lines of the shared set.
+-- spills, and the device uses line 0 for both lines of the shared set. Line 1
+-- is the host's second line of that set and is never taken exclusive.
 function host_may_send(l: Line; op: Op): boolean;
 begin
-  return l != 2 | op = RD_OWN | op = EVICT;
+  return l = 0 | (l = 1 & op != RD_OWN) | (l = 2 & op != RD_SHARED);
 end;
 
 function device_may_send(l: Line; op: Op): boolean;
 begin
-  return l = 0 | (l = 2 & op = DEV_WRITE);
+  return l = 0 | (DEV_SLICE1 & l = 2 & op = DEV_WRITE);
 end;
 
 -- HELPERS

@@ -12,8 +12,9 @@ const
   HR_DEPTH    : 2;    -- output queues hold every result that can be open
   DR_DEPTH    : 1;
   BI_DEPTH    : 1;
-  MQ_DEPTH    : 3;
+  MQ_DEPTH    : 2;
   ARRIVE_MAX  : 2;
+  DEV_LINE_MAX : 0;   -- the device uses lines 0 to DEV_LINE_MAX
 
   NONE   : 0;
   SHARED : 1;
@@ -23,7 +24,7 @@ const
   WINDOW_FROM_ISSUE : true;   -- an older operation blocks its set from issue, not only once its write is known
   PARK_CHECKS_END   : false;  -- a lookup parked behind an entry that ends meanwhile is replayed at once
   RETRY_RESERVE     : false;  -- a new lookup issues only while the retry buffer has room for all in flight
-  MQ_RESERVE        : true;   -- an operation issues only while the metadata queue has room for all in flight
+  MQ_RESERVE        : false;  -- an operation issues only while the metadata queue has room for all in flight
 
 -- TYPES
 type
@@ -58,6 +59,8 @@ type
     look     : Lookup;
     entry    : Entry;     -- K_REPLAY and K_UPDATE
     cap      : WayRec;    -- the set's way as read
+    tag_late : boolean;   -- read while a known tag write to its set was still to land
+    plru_late: boolean;   -- host op read while a known PLRU write was still to land
     -- decided in stage 7
     outcome  : Outcome;
     behind   : Entry;     -- O_PARK
@@ -584,11 +587,11 @@ begin
 end;
 
 -- TRAFFIC
--- The device uses line 0 only. Line 1 is the host's second line in set 0 and
--- line 2 only shares the PLRU word, so neither takes RdOwn.
+-- Line 1 is the host's second line in set 0 and line 2 only shares the PLRU
+-- word, so neither takes RdOwn.
 function may_send(l: Line; k: 0..4): boolean;
 begin
-  if k >= 3 then return l = 0; endif;
+  if k >= 3 then return l <= DEV_LINE_MAX; endif;
   return l = 0 | k != 1;
 end;
 
@@ -649,9 +652,15 @@ ruleset arrival: 0..LINE_COUNT*5; event: 0..3; ev_entry: Entry; sched: Entry; pi
     go_retry : boolean;
     go_new   : boolean;
     cap      : WayRec;
+    wb_tag   : boolean;
+    wb_set   : SetIdx;
+    wb_plru  : boolean;
   begin
     -- everything below is sampled before this edge changes anything
     for i: 5..8 do old[i] := stage[i]; endfor;
+    wb_tag := wb.tag_wr;
+    wb_plru := wb.plru_wr;
+    if wb_tag then wb_set := wb.set; endif;
     for e: Entry do decide_e[e] := pend[e].st = P_DECIDE; endfor;
     pick_free := pend[pick].st = P_FREE;
     do_upd := any_update();
@@ -754,8 +763,12 @@ ruleset arrival: 0..LINE_COUNT*5; event: 0..3; ev_entry: Entry; sched: Entry; pi
       issued := true;
     endif;
     if issued then
-      -- no write lands in a cycle that reads the same macro
       p.cap := cap;
+      -- the macro reads the old word at the edge where a write lands
+      p.tag_late := (wb_tag & wb_set = set_of(p.look.line))
+                    | (old[8].valid & old[8].p.tag_wr & set_of(old[8].p.look.line) = set_of(p.look.line));
+      p.plru_late := p.kind != K_UPDATE & is_host(p.look.op)
+                     & (wb_plru | (old[8].valid & old[8].p.plru_wr));
       stage[5].valid := true;
       stage[5].p := p;
     else
@@ -889,26 +902,25 @@ invariant "a parked lookup waits behind an open entry of its line"
         & pend[pend[e].behind].look.line = pend[e].look.line)
   endforall;
 
--- A tag read never sees a word with an older write still to land.
+-- A tag read never sees a word with an older write still to land: neither
+-- one decided at stage 8 nor one still to be decided behind it.
 invariant "no tag read of a word with a write in flight"
   (stage[8].valid & stage[8].p.tag_wr
    -> forall i: 5..7 do
         !(stage[i].valid & set_of(stage[i].p.look.line) = set_of(stage[8].p.look.line))
       endforall)
-  & (wb.tag_wr
-     -> forall i: 5..8 do
-          !(stage[i].valid & set_of(stage[i].p.look.line) = wb.set)
-        endforall);
+  & forall i: 5..8 do !(stage[i].valid & stage[i].p.tag_late) endforall;
 
 invariant "no PLRU read of a word with a write in flight"
   (stage[8].valid & stage[8].p.plru_wr
    -> forall i: 5..7 do
         !(stage[i].valid & stage[i].p.kind != K_UPDATE & is_host(stage[i].p.look.op))
       endforall)
-  & (wb.plru_wr
-     -> forall i: 5..8 do
-          !(stage[i].valid & stage[i].p.kind != K_UPDATE & is_host(stage[i].p.look.op))
-        endforall);
+  & forall i: 5..8 do !(stage[i].valid & stage[i].p.plru_late) endforall;
+
+-- The reservation keeps room for every lookup that may come back.
+invariant "retry buffer holds every new lookup in flight"
+  RETRY_RESERVE -> retry_n + in_flight_new() <= RETRY_DEPTH;
 
 liveness "every request is answered"
   forall l: Line do !host_out[l] endforall & dev_n = 0;
