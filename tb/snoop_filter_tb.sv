@@ -1172,6 +1172,8 @@ module snoop_filter_tb;
     case_evict_under_bi();
     case_same_set_stream();
     case_park_race();
+    case_retry_overflow();
+    case_meta_backpressure();
     case_pending_overflow();
   endtask
 
@@ -1935,6 +1937,88 @@ module snoop_filter_tb;
         end
       end
     end
+
+    // A device read misses, refetches none and its Done is taken at once; a
+    // host read of the line follows 0 to 40 cycles behind, so one of them
+    // meets the entry in the edge at which its transfer report ends it.
+    for (int offset = 0; offset <= 40; offset++) begin
+      clear_logs();
+      line_x = make_line(offset % 4, 223 + offset / 4, 'h7E0 + offset);
+      expect_device(DEV_READ, line_x, tag_d);
+      tick(offset);
+      expect_host(RD_SHARED, line_x, tag_h);
+      settle(3000);
+      if (!all_quiet()) begin
+        fail($sformatf("host read %0d cycles behind a device miss never answered", offset));
+        recover();
+      end
+    end
+    close_case();
+  endtask
+
+  // The pending table of slice 0 is full of open back-invalidates. Host
+  // reads of those lines must park and find no entry, so they wait in the
+  // retry buffer, and host hits in the same sets and PLRU words follow each.
+  // Once the retry buffer is full the slice may stop taking lookups, so the
+  // hits may wait too; nothing may be dropped.
+  task automatic case_retry_overflow();
+    bit [33:0] held_lines[$];
+    bit [33:0] hit_lines[$];
+    bit [15:0] tag;
+    bit [15:0] parked_tags[$];
+    bit [13:0] device_tag;
+    snoop_ref::result_t result;
+    case_begin("retry_overflow");
+    clear_logs();
+    for (int i = 0; i < 16; i++) begin
+      held_lines.push_back(make_line(0, 236 + i, 'h800 + i));
+      hit_lines.push_back(make_line(0, 236 + i, 'h810 + i));
+      expect_host(RD_OWN, held_lines[i], tag);
+      expect_host(RD_SHARED, hit_lines[i], tag);
+    end
+    settle();
+    host.hold_acks = 1'b1;
+    foreach (held_lines[i]) expect_device(DEV_WRITE, held_lines[i], device_tag, 0, 1'b0);
+    foreach (held_lines[i]) wait_bi(held_lines[i], 3000, "back-invalidates that fill the pending table");
+    for (int i = 0; i < 16; i++) begin
+      parked_tags.push_back(host.request(RD_SHARED, {12'd0, held_lines[i]}));
+      expect_host(RD_SHARED, hit_lines[i], tag);
+    end
+    tick(1000);
+    foreach (parked_tags[i]) if (host_done(parked_tags[i])) fail("read of a line under back-invalidate answered early");
+    host.hold_acks = 1'b0;
+    foreach (held_lines[i]) begin
+      model_update(held_lines[i]);
+      result = model.host_lookup(RD_SHARED, held_lines[i]);
+      foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+      host_expect[parked_tags[i]] = result;
+    end
+    settle(20000);
+    close_case();
+  endtask
+
+  // The metadata port is held for 1500 cycles while host misses spill and
+  // Evicts miss: the slice must hold lookups back, not drop a message.
+  task automatic case_meta_backpressure();
+    bit [15:0] tag;
+    bit [33:0] line;
+    case_begin("meta_backpressure");
+    clear_logs();
+    for (int set = 0; set < 4; set++)
+      for (int t = 0; t < 8; t++) expect_host(RD_OWN, make_line(1, 192 + set, 'h820 + t), tag);
+    settle();
+    meta_req_hold = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int set = 0; set < 4; set++) begin
+        line = make_line(1, 192 + set, 'h830 + 8 * round + set);
+        expect_host(round % 2 == 0 ? RD_SHARED : RD_OWN, line, tag);
+        // the line spilled by the round before, which the host still holds
+        if (round > 0) expect_host(EVICT, make_line(1, 192 + set, 'h820 + round), tag);
+      end
+    end
+    tick(1500);
+    meta_req_hold = 1'b0;
+    settle(20000);
     close_case();
   endtask
 
