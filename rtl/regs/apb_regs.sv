@@ -4,7 +4,11 @@ module apb_regs (
   input  logic        prst_n,
   input  logic        core_rst_n,
   input  logic        apb_psel,
+  // An access starts on psel with no open access and pready low, which
+  // holds in every setup cycle, so penable is never needed.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        apb_penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -22,13 +26,17 @@ module apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5346_0001;
 
-  // SETUP DECODE
-  logic setup;
+  // ACCESS DECODE
+  // An access starts in its setup cycle, or in its first access cycle when
+  // the setup fell in the last cycles of the synchronized reset, so an access
+  // right after presetn ends is not lost.
+  logic start;
   logic addr_ok;
   logic is_id;
   logic local_done;
+  logic waiting;                    // a core register access is open
 
-  assign setup      = apb_psel && !apb_penable;
+  assign start      = apb_psel && !apb_pready && !waiting;
   assign addr_ok    = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0);
   assign is_id      = (apb_paddr[4:2] == 3'd0);
   assign local_done = !addr_ok || is_id || !core_rst_n;
@@ -52,13 +60,11 @@ module apb_regs (
 
   // HELD ACCESS
   // Address, write flag and data are loaded one pclk cycle or more before
-  // the request rises and hold until the next setup, which comes only after
-  // the request has dropped. The core half samples them under its
+  // the request rises and hold until the next access starts, which is only
+  // after the request has dropped. The core half samples them under its
   // synchronized request, so they need no synchronizer.
-  logic waiting;                    // a core register access is open
-
   always_ff @(posedge pclk) begin
-    if (setup && !waiting) begin
+    if (start) begin
       xaddr  <= apb_paddr[4:2];
       xwrite <= apb_pwrite;
       xwdata <= apb_pwdata;
@@ -88,21 +94,19 @@ module apb_regs (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
 
-      if (!waiting) begin
-        if (setup && local_done) begin
-          apb_pready  <= 1'b1;
-          apb_pslverr <= !addr_ok || !is_id;
-          apb_prdata  <= (addr_ok && is_id) ? ID_VALUE : 32'd0;
-        end else if (setup) begin
-          waiting <= 1'b1;
-        end
-      end else if (!core_rst_n) begin
+      if (start && local_done) begin
+        apb_pready  <= 1'b1;
+        apb_pslverr <= !addr_ok || !is_id;
+        apb_prdata  <= (addr_ok && is_id) ? ID_VALUE : 32'd0;
+      end else if (start) begin
+        waiting <= 1'b1;
+      end else if (waiting && !core_rst_n) begin
         // core reset during the access
         waiting     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= 32'd0;
-      end else if (xreq && ack_seen) begin
+      end else if (waiting && xreq && ack_seen) begin
         waiting     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= xerr;

@@ -230,37 +230,41 @@ module core_regs (
   end
 
   // READ DATA
-  logic [31:0] read_value;
+  // No register reaches above bit 21, so only those bits are held.
+  logic [21:0] read_value;
+  logic [21:0] read_held;
 
   always_comb begin
     case (xaddr)
       ADDR_STATUS: begin
-        read_value = {25'd0, bist_pass, bist_refused, protocol_error, tracking_lost,
+        read_value = {15'd0, bist_pass, bist_refused, protocol_error, tracking_lost,
                       bist_done, bist_busy, init_done};
       end
       ADDR_BIST_FAIL: begin
-        read_value = {10'd0, bist_fail};
+        read_value = bist_fail;
       end
       ADDR_ECC_CORR: begin
-        read_value = {16'd0, corr_count};
+        read_value = {6'd0, corr_count};
       end
       ADDR_ECC_UNCORR: begin
-        read_value = {16'd0, uncorr_count};
+        read_value = {6'd0, uncorr_count};
       end
       ADDR_ERR_INJECT: begin
-        read_value = {14'd0, inj_bit_b, inj_bit_a, inj_macro, inj_slice, inj_double, (inj_arm != 4'd0)};
+        read_value = {4'd0, inj_bit_b, inj_bit_a, inj_macro, inj_slice, inj_double, (inj_arm != 4'd0)};
       end
       default: begin
-        read_value = 32'd0;
+        read_value = 22'd0;
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (access) begin
-      xrdata <= read_value;
+      read_held <= read_value;
     end
   end
+
+  assign xrdata = {10'd0, read_held};
 
   // Every access that reaches this half succeeds. Bad addresses and accesses
   // during a core reset are answered on the pclk side.
