@@ -89,4 +89,21 @@ foreach corner $corners {
     -fields {slew cap input fanout} -digits 1
   puts [format "FLAT %s %s %s copies %d wns %.1f tns %.1f hold %.1f ps" $top $::env(MODE) $corner [llength $copies] \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+
+  # The port budgets count from the mean clock arrival over the registers of both levels here, while the
+  # top's own sign-off takes the top's registers alone. Paths between registers carry no budget, so
+  # they are reported apart.
+  checked_report ${prefix}_registers_setup.rpt report_checks -path_delay max -corner $corner -group_path_count 20 \
+    -from [all_registers] -to [all_registers] -fields {slew cap input fanout} -digits 1
+  checked_report ${prefix}_registers_hold.rpt report_checks -path_delay min -corner $corner -group_path_count 20 \
+    -from [all_registers] -to [all_registers] -fields {slew cap input fanout} -digits 1
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -from [all_registers] -to [all_registers]] 0]
+    if {$path eq ""} {
+      error "flat timing: no path between registers at $corner"
+    }
+    lappend slacks [get_property $path slack]
+  }
+  puts [format "FLAT %s %s %s registers to registers setup %.1f hold %.1f ps" $top $::env(MODE) $corner {*}$slacks]
 }

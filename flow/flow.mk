@@ -56,6 +56,7 @@ snoop_slice_CLOCK_LAYERS = M4-M6
 snoop_slice_CLOCK_SKEW = 25
 snoop_slice_HOLD_MARGIN = 10
 snoop_slice_IMAGE_RESOLUTION = 0.25
+snoop_slice_PLACE_PADDING = 0
 
 snoop_filter_RTL = $(call design_files,design.json)
 snoop_filter_SDC = constraints/snoop_filter.sdc
@@ -67,8 +68,9 @@ snoop_filter_RESETS = rst_n presetn
 snoop_filter_LAYERS = M2-M7
 snoop_filter_CLOCK_LAYERS = M4-M7
 snoop_filter_CLOCK_SKEW = 25
-snoop_filter_HOLD_MARGIN = 5
+snoop_filter_HOLD_MARGIN = 10
 snoop_filter_IMAGE_RESOLUTION = 0.5
+snoop_filter_PLACE_PADDING = 1
 
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(KIT_DIR)/lef/$(macro).lef) \
   $(foreach block,$($(1)_BLOCKS),build/$(block)/views/abstract.lef)
@@ -85,7 +87,7 @@ level_env = DESIGN=$(1) RESULTS=build/$(1) REPORTS=build/$(1)/reports \
   MACRO_LEF="$(call macro_lefs,$(1))" MACRO_LIB_SLOW="$(call macro_libs,$(1),slow)" \
   MACRO_LIB_FAST="$(call macro_libs,$(1),fast)" MACRO_LIB_TYPICAL="$(call macro_libs,$(1),typical)" \
   SIGNAL_LAYERS=$($(1)_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-  CLOCK_SKEW=$($(1)_CLOCK_SKEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+  CLOCK_SKEW=$($(1)_CLOCK_SKEW) HOLD_MARGIN=$($(1)_HOLD_MARGIN) PLACE_PADDING=$($(1)_PLACE_PADDING)
 
 # Runs one stage with its log and run time in build/LEVEL/logs; the log's tail shows on a failure.
 define run_stage

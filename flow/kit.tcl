@@ -66,6 +66,18 @@ proc open_stage {name {parasitics ""}} {
   }
 }
 
+# ROUTING RESOURCES
+# A quarter of M2 and M3, where the cells' pins are reached, is kept for the detailed router, as the
+# platform does for every layer, and 15% of the layers above. The top's band overflowed by a track or
+# two wherever its logic met the strap pairs of M5, whose via stacks down to the rails take horizontal
+# tracks. The routability-driven placement reads the same reserve, so that it swells cells where the
+# global route will be short of tracks.
+proc reserve_routing {} {
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$top 0.15
+}
+
 # SCAN TWINS
 # Plain rising-edge flops with QN map onto the scan flop of the same drive.
 proc scan_twin {master_name} {

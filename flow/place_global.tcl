@@ -32,7 +32,13 @@ buffer_ports
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $density
+# Cells swell until routes need at most 90% of the tracks, which leaves room for the clock tree and the
+# hold buffers that come after. A level may also keep free sites beside every cell: the top's band
+# packed under the middle slices overflowed M2 and M4 by a track or two at global route, however its
+# grid and density were set, until its cells stood apart.
+reserve_routing
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

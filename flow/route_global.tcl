@@ -3,11 +3,8 @@ set ::clock_tree_built 1
 open_stage 4_1_cts -placement
 
 # GLOBAL ROUTE
-# A quarter of M2 and M3, where the cells' pins are reached, is kept for the detailed router, as the
-# platform does for every layer, and 15% of the layers above. The top's band overflowed by a track or
-# two wherever its logic met the strap pairs of M5, whose via stacks down to the rails take horizontal
-# tracks. The router's final congestion table ends with the overflow over all layers; a route without
-# that line, or with any overflow, stops the stage, since the detailed route would not close.
+# The router's final congestion table ends with the overflow over all layers; a route without that
+# line, or with any overflow, stops the stage, since the detailed route would not close.
 proc route_without_overflow {report args} {
   file delete $report
   tee -variable log [list global_route -congestion_report_file $report {*}$args]
@@ -20,9 +17,7 @@ proc route_without_overflow {report args} {
   puts "Global route overflow: 0"
 }
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top 0.15
+reserve_routing
 route_without_overflow $::env(REPORTS)/congestion_route.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
