@@ -115,9 +115,9 @@ while IFS= read -r line; do
         fi
     else
         expect=$(field "$line" 4)
-        edit=$(printf '%s\n' "$line" | cut -d'|' -f5- | sed -E 's/^[ \t]+//')
-        # one thread, so that the first failure found is always the same
-        check "$name" "$src" "$settings" "" 1 "$edit"
+        threads=$(field "$line" 5)
+        edit=$(printf '%s\n' "$line" | cut -d'|' -f6- | sed -E 's/^[ \t]+//')
+        check "$name" "$src" "$settings" "" "$threads" "$edit"
         if [ $result = fail ] && printf '%s' "$detail" | grep -q -F "$expect"; then
             verdict=caught
         else
