@@ -1,5 +1,3 @@
--- Anglerfish-SF message-level model: host, two slices, top queues, memory controller, device
-
 -- SIZES
 const
   LINE_COUNT    : 3;   -- lines 0 and 1 share set 0 of slice 0, line 2 sits in slice 1

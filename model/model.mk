@@ -1,7 +1,4 @@
 # PROTOCOL MODELS
-# Each run generates its verifier with rumur, builds it and checks it; the
-# summary of every run lands in build/model/runs.txt.
-
 MODEL_OUT := build/model
 
 .PHONY: model model-mutants

@@ -1,5 +1,3 @@
--- Anglerfish-SF slice pipeline model, one clock edge per "clock" rule
-
 -- SIZES
 const
   LINE_COUNT  : 3;    -- lines 0 and 1 in set 0, line 2 in set 1; both sets share a PLRU word
