@@ -158,8 +158,10 @@ Device lookups do not touch the PLRU state.
 Pending table
 -------------
 
-Each slice has a pending table of ``PENDING_DEPTH`` entries (16, allowed 8 to
-24). An entry owns a line while an operation on it is open:
+Each slice has a pending table of ``PENDING_DEPTH`` entries (15, within the
+8 to 24 that the architecture allows). The depth was chosen at the first
+synthesis as the one that brings a slice nearest its planned 22,000 cells
+(22,188 cells at 15, 22,783 at 16). An entry owns a line while an operation on it is open:
 
 - a device miss waiting for its refetch;
 - a back-invalidate waiting for its acknowledgement, and the update after it;

@@ -100,6 +100,9 @@ module snoop_filter_tb;
   );
 
   // REGISTER MAP
+  // Pending entries a slice holds, as the specification sets PENDING_DEPTH
+  localparam int PENDING_DEPTH = 15;
+
   localparam bit [11:0] REG_ID            = 12'h000;
   localparam bit [11:0] REG_STATUS        = 12'h004;
   localparam bit [11:0] REG_CONTROL       = 12'h008;
@@ -1970,7 +1973,7 @@ module snoop_filter_tb;
     snoop_ref::result_t result;
     case_begin("retry_overflow");
     clear_logs();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
       held_lines.push_back(make_line(0, 236 + i, 'h800 + i));
       hit_lines.push_back(make_line(0, 236 + i, 'h810 + i));
       expect_host(RD_OWN, held_lines[i], tag);
@@ -1980,7 +1983,7 @@ module snoop_filter_tb;
     host.hold_acks = 1'b1;
     foreach (held_lines[i]) expect_device(DEV_WRITE, held_lines[i], device_tag, 0, 1'b0);
     foreach (held_lines[i]) wait_bi(held_lines[i], 3000, "back-invalidates that fill the pending table");
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
       parked_tags.push_back(host.request(RD_SHARED, {12'd0, held_lines[i]}));
       expect_host(RD_SHARED, hit_lines[i], tag);
     end

@@ -1,6 +1,6 @@
 // One slice of the snoop filter: tag array, lookup pipeline and pending table.
 module snoop_slice #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 15
 ) (
   input  logic        clk,
   input  logic        rst_n,

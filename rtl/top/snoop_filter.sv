@@ -52,7 +52,7 @@ module snoop_filter (
 );
 
   // The slices are hardened with their default depth, so the top's own tables follow it here.
-  localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_DEPTH = 15;
 
   // RESETS
   logic core_rst_n;         // rst_n in clk

@@ -1,6 +1,6 @@
 // Back-invalidate acknowledgements: checked against the open back-invalidates and sent to their slice.
 module top_bi_ack #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,

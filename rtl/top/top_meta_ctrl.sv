@@ -1,6 +1,6 @@
 // Spill and refetch queues, the metadata arbiter and the metadata read return.
 module top_meta_ctrl #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,
