@@ -5,9 +5,9 @@ The plan was reviewed twice against the statement of work before design work,
 by reading it only. Each row gives the failing case that the review worked
 through, its severity, the fix now in the specification, and the test or run
 in this repository that covers it. Bench tests are named as the bench prints
-them (``+test=NAME``, and ``directed/CASE`` for the sub-tests of the directed
-run). The message and pipeline models are the two Murphi models that
-``make model`` runs.
+them (``+test=NAME`` for a run, and ``RUN/CASE`` for a case inside a run).
+The message and pipeline models are the two Murphi models that ``make model``
+runs.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
      - high
      - Priority alternates between the ports on a same-cycle tie. The winner
        allocates and the loser matches the new entry next cycle.
-     - ``directed/same_line_tie``; pipeline model
+     - ``directed/same_line_tie``; message model
    * - R2
      - Misses held their in-flight entry through refetch, back-invalidate and
        clear. Hits in transit take about 16 of 32 entries at full rate, so at
@@ -39,7 +39,8 @@ First review
        entry. The pending table owns open lines and parks later lookups to
        them. Requests reach a slice through a per-slice queue with input
        credits. The head-of-line limit is stated in the specification.
-     - ``+test=workload``, ``+test=hotslice``; pipeline model
+     - ``+test=workload``, ``+test=hotslice`` (throughput); pipeline model
+       (parking and replay order only)
    * - R3
      - A device write hits V, which the host holds. The entry was freed at
        the result, the host acknowledged and re-read V and was granted, and
@@ -77,7 +78,7 @@ First review
      - Reset and BIST set ``tracking_lost``. While it is set, every device
        miss is back-invalidated. BIST start is refused unless every table and
        queue is empty.
-     - ``+test=reset_core``; ``directed/bist_refused``
+     - ``reset_core/core_reset_held_line``; ``directed/bist_refused``
    * - R7
      - The host holds credits when ``rst_n`` asserts and sends into the
        input stage in reset, which drops them. A metadata read from before
@@ -162,7 +163,7 @@ Second review
      - BIST resets neither the port buffers nor the credit counts. Requests
        that arrive during BIST wait, with ``dev_req_ready`` low, and are
        served once initialization ends.
-     - ``+test=bist`` (request sent on a held credit during BIST)
+     - ``bist/bist_credits_held``
    * - S4
      - ``presetn`` falls near a ``clk`` edge while an APB write crosses into
        the core. The crossing's core half had synchronous-reset flops fed by
@@ -173,8 +174,8 @@ Second review
        domain that it reaches. The core half is reset before the ``pclk``
        half's handshake signals change, and the minimum reset length covers
        both synchronizers.
-     - ``+test=reset_apb`` (reset swept over each cycle of a crossing
-       transfer); sign-off ``crossings``. Zero-delay simulation does not show
+     - ``reset_apb/apb_reset_sweep`` (reset swept over each cycle of a
+       crossing transfer); sign-off ``crossings``. Zero-delay simulation does not show
        metastability, so the structure is what the crossing check holds.
    * - S5
      - Every device lookup costs a back-invalidate or a refetch. At 990

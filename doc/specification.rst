@@ -176,7 +176,16 @@ Lookups to one line are therefore served in the order that they reached the
 slice. A lookup that ends as a plain hit or a host grant takes no entry. A
 lookup that needs an entry when none is free, or a victim when none is
 eligible, is retried from a small retry buffer in the slice. The slice never
-drops a lookup and never stalls its pipeline after the tag read.
+drops a lookup and never stalls its pipeline after the tag read. Three rules
+keep it so:
+
+- A lookup whose match finds that the entry it would park behind has ended,
+  or ends in the same cycle, is replayed at once instead of parking.
+- The scheduler starts a tag read only while the retry buffer has a free slot
+  for it and for every lookup already between its tag read and its result.
+- The scheduler starts a tag read only while each output queue (host result,
+  device result, back-invalidate, metadata channel) has room for what the
+  operation may send and for everything already in flight.
 
 A device lookup that takes an entry, as a miss, a back-invalidate or a parked
 lookup, hands its line to the pending table. The slice then releases its
