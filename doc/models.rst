@@ -102,17 +102,17 @@ entries. The top is reduced to its in-flight rule (one lookup of a line holds
 an entry, a device lookup hands its line over at edge 8) and the neighbours
 take each output at an edge of their choosing.
 
-The specification leaves three points of the slice open, and the model has a
-setting for each. The proposed reading is given with each counterexample
-below.
+The specification as first written left three points of the slice open, and
+the model has a setting for each. The reading that removes each counterexample
+below is now a rule of the specification.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 45 30
 
    * - setting
-     - proposed reading
-     - specification as written
+     - rule now in the specification
+     - specification as first written
    * - ``PARK_CHECKS_END``
      - a lookup that parks behind an entry that has ended, or ends at the same
        edge, is marked for replay at once
@@ -208,32 +208,19 @@ was shared with other jobs, so the times vary from run to run.
      - 633,416
      - 46 s
      - pass
-   * - ``pipeline-park-race``
-     - proposed readings except ``PARK_CHECKS_END``
-     - 3,022
-     - 0 s
-     - fails, counterexample 1
-   * - ``pipeline-retry-room``
-     - proposed readings except ``RETRY_RESERVE``, retry buffer of 1, device
-       on every line
-     - 144,363
-     - 26 s
-     - fails, counterexample 2
-   * - ``pipeline-meta-room``
-     - proposed readings except ``MQ_RESERVE``
-     - 28,907
-     - 6 s
-     - fails, counterexample 3
-   * - ``pipeline-proposed``
-     - all proposed readings, retry buffer of 2
+   * - ``pipeline``
+     - the specification's rules (the three readings above), retry buffer of 2
      - 235,160
-     - 92 s
+     - 100 s
      - pass
 
-The whole ``make model`` run took 5 min 12 s. It fails until the
-specification settles the three points. A run stops at its first failed
-property, so the other properties, liveness included, are not checked in the
-three counterexample runs.
+The whole ``make model`` run took 4 min 1 s. The specification has since
+adopted the three readings (Pending table), so ``make model`` runs the
+pipeline model with all three. The three configurations that each leave one
+reading out stay in ``make model-mutants`` as runs that must fail with their
+counterexample (``park-misses-ending-entry``, ``retry-room-unreserved``,
+``meta-room-unreserved``). A run stops at its first failed property, so the
+other properties, liveness included, are not checked in those three.
 
 Each passing run must reach its scenarios (rumur covers, each of which fails
 the run if it is never reached). ``messages-host`` reaches all of the
@@ -252,7 +239,7 @@ the retried same-set miss and the spills of both slices:
   parks behind it
 - a device lookup parks behind another device entry.
 
-``pipeline-proposed`` reaches a host lookup waiting for a device lookup of its
+``pipeline`` reaches a host lookup waiting for a device lookup of its
 set, a device lookup waiting for a host write-back, a host lookup waiting for
 a PLRU write of the other set, the review case above (device write hit under
 back-invalidate, host request parked, same-set host miss retried), a host
@@ -263,10 +250,12 @@ update passes.
 Counterexamples
 ---------------
 
-Each counterexample is against the specification as written. The proposed
-readings above remove all three in ``pipeline-proposed``.
+Each counterexample was against the specification as it was first written.
+The readings above, now rules of the specification, remove all three in
+``pipeline``. The bench turns each into a directed case: ``park_race``,
+``retry_overflow`` and ``meta_backpressure``.
 
-1. Park behind an ending entry (``pipeline-park-race``)
+1. Park behind an ending entry (``park-misses-ending-entry``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -304,7 +293,7 @@ pipeline. A replayed host lookup that ends as a grant cannot race this way.
 It keeps the line's in-flight entry while parked, so nothing parks behind it
 and no other lookup of its line is in the pipeline.
 
-2. Retry buffer overflow (``pipeline-retry-room``)
+2. Retry buffer overflow (``retry-room-unreserved``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -337,15 +326,15 @@ it. Either the scheduler counts the lookups between issue and edge 8 against
 the free slots, or the buffer holds every lookup that can be in flight. The
 in-flight table admits up to 32, so only the first is practical. The run
 needs the device on every line, and the proposed reading is checked in
-``pipeline-proposed`` only with the device on line 0, where this overflow is
-not reachable. ``pipeline-proposed`` does check the invariant that the
+``pipeline`` only with the device on line 0, where this overflow is
+not reachable. ``pipeline`` does check the invariant that the
 reservation keeps (the buffer plus the new and retried lookups in flight never
 exceed its depth), which rules the overflow out for any traffic. A hand run
 with the device on every line and the reservation (and a metadata output of
 three) reached about four million states in 234 s without an error, with
 states still queued, and was stopped there.
 
-3. Metadata output overflow (``pipeline-meta-room``)
+3. Metadata output overflow (``meta-room-unreserved``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``mq_ready`` low, host misses keep spilling and host evicts that miss
@@ -497,7 +486,7 @@ What the models leave out
   credit loop of the slice input queue.
 - In the pipeline model, the top's own latency, more than one device request
   at a time, device traffic on lines 1 and 2 (except in
-  ``pipeline-retry-room``), more than one acknowledgement, refetch result or
+  ``retry-room-unreserved``), more than one acknowledgement, refetch result or
   transfer report at one edge, and back-pressure on the host, device and
   back-invalidate outputs.
 - The two message mixes are checked apart, so no run has two host and two
