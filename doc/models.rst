@@ -412,6 +412,18 @@ and without the two covers that need two.
      - fault
      - caught by
      - states
+   * - ``park-misses-ending-entry``
+     - a lookup parks behind an entry that ends in the same cycle
+     - parked lookup waits behind an open entry
+     - 3,022
+   * - ``retry-room-unreserved``
+     - tag reads start without counting retry slots for lookups in flight
+     - retry buffer overflow
+     - 144,363
+   * - ``meta-room-unreserved``
+     - tag reads start without room on the metadata channel
+     - metadata queue overflow
+     - 28,907
    * - ``arbiter-ignores-pointer``
      - the head refetch goes whatever its spill pointer
      - refetch order
