@@ -11,3 +11,6 @@ export LAYOUT_SETTINGS := tools/layout_settings.tcl
 # The netlist of global placement, scan chains and port buffers included, against the RTL.
 EQUIVALENCE_SCRIPTS := tools/equivalence.sh tools/drop_port.py
 EQUIVALENCE := tools/equivalence.sh
+
+# The four-state simulator for the bench (make bench-fourstate): {files}, {top} and {seed} are filled in.
+FOURSTATE_SIM := poppy sim -f {files} --top {top} --seed {seed} --threads 2 --build-threads 2 --timescale 1ns/1ps
