@@ -30,7 +30,6 @@ UNCHAINED_FLOPS = {"snoop_slice": None, "snoop_filter": r"u_rst_\w+[./].*"}  # r
 
 FLOP = re.compile(r"(S?DFF|SDF)")
 SCAN_FLOP = re.compile(r"SDF")
-PASS_THROUGH = re.compile(r"(BUF|INV|HB\dx)\w*")
 LOCKUP = re.compile(r"DLL\w*")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
@@ -274,6 +273,11 @@ class Netlist:
                 if master.pins[pin].direction == "INPUT":
                     self.loads.setdefault(net.name, []).append((owner, pin))
 
+    def single_input(self, name):
+        """Buffers, inverters and delay cells: one signal input and one output."""
+        pins = [pin.direction for pin in self.masters[name].pins.values() if pin.use not in ("POWER", "GROUND")]
+        return not FLOP.match(name) and sorted(pins) == ["INPUT", "OUTPUT"]
+
     def master(self, owner):
         return self.design.components[owner].master
 
@@ -298,7 +302,7 @@ class Netlist:
                     elif self.masters[master].kind.startswith("BLOCK"):
                         if re.fullmatch(r"scan_in\[\d+\]", pin):
                             stops.add((owner, pin))
-                    elif PASS_THROUGH.match(master) or (LOCKUP.match(master) and pin == "D"):
+                    elif self.single_input(master) or (LOCKUP.match(master) and pin == "D"):
                         for out in self.outputs(owner):
                             if out not in seen:
                                 seen.add(out)

@@ -53,6 +53,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the flops and stitches the top's twelve chains after the floorplan; the RTL ties their scan_out bits low"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain of the top passes between pclk and clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a write field above bit 17, so these write data bits have no load"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts an access on psel, which holds through the setup and access cycles, and ends it with pready, so penable has no load"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
