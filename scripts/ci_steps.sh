@@ -2,7 +2,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-4}
+jobs=${CI_JOBS:-8}
 logs=build/ci
 lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 mkdir -p "$logs"
@@ -58,7 +58,7 @@ blocked() {
 step floorplan-check-test 5 python3 scripts/test_check_floorplan.py
 
 # DESIGN AND BENCH
-step signoff-top 40 signoff run signoff/snoop_filter.toml --only lock,design,bench -j "$jobs" --out "$logs/signoff_top"
+step signoff-top 90 signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j "$jobs" --out "$logs/signoff_top"
 step signoff-slice 10 signoff run signoff/snoop_slice.toml --only lock,design -j "$jobs" --out "$logs/signoff_slice"
 
 # SLICE LAYOUT
