@@ -73,17 +73,17 @@ estimate. Area is the die.
      - 12,602
    * - R1
      - slice
-     - 2e0381b (depth 15)
+     - a02d477 (depth 15)
      - routed, final
      - +53.6
      - 0
      - +11.1
      - 0
      - not run
-     - 12,602
+     - 12,517
    * - R2
      - top
-     - 2e0381b (depth 15)
+     - a02d477 (depth 15)
      - routed, final
      - +109.4
      - 0
@@ -93,7 +93,7 @@ estimate. Area is the die.
      - 100,542
    * - F1
      - assembly
-     - 2e0381b (depth 15)
+     - a02d477 (depth 15)
      - flat timing of R1 and R2
      - +53.6
      - 0
@@ -101,6 +101,35 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - S2
+     - slice
+     - a02d477 (depth 15)
+     - routed, whole sign-off
+     - +63.8 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S3
+     - top
+     - a02d477 (depth 15)
+     - routed, whole sign-off
+     - +106.7 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+
+R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
+placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
+0.411% on the slice against 0.5%, 2.13% on the top against 2.5%, at 166.5 mW).
+Both verdicts were FAIL on the items now in ``signoff/pending``. Before S2 the
+slice's first run read 1.28% of drop, and the M5 and M6 straps were made
+denser (2.7 um, with 1.08 um M5 straps over the PLRU macro). The top's first
+estimate was 4.7%, and M7 and M8 straps and dense M5 and M6 over the register
+files brought it under the limit.
 
 n/r: not recorded by that run. Records:
 
