@@ -101,7 +101,7 @@ reason = "address, write flag and data of a core register access, held in pclk f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_regs.xrdata"]
+from = ["u_core_regs.read_held"]
 reason = "read data held in clk flops while the pclk half completes the transfer on the synchronized acknowledge"
 
 # BUDGETS
