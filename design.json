@@ -81,7 +81,7 @@
       "+test=hotslice",
       "+test=ecc",
       "+test=bist",
-      "+test=bist_fault +bist_fault=u_slice2.g_tag[1].u_tag.u_macro",
+      "+test=bist_fault +bist_fault=u_slice2.*g_tag[1].u_tag.u_macro",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +seed=3 +verilator+rand+reset+2"

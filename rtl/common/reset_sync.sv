@@ -17,6 +17,13 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_out_n = test_mode ? rst_in_n : held;
+  // The raw reset is gated by test_mode on a kept net before it joins the
+  // synchronized one. As a plain choice, synthesis may cover the mux with
+  // its redundant term (rst_in_n and held), through which the raw reset
+  // would reach the output even with test_mode low.
+  (* keep *) logic test_reset_n;
+
+  assign test_reset_n = test_mode & rst_in_n;
+  assign rst_out_n = test_reset_n | (~test_mode & held);
 
 endmodule

@@ -13,20 +13,36 @@ module fakeram_256x64 (
 
   // TEST FAULT
   // With +bist_fault=NAME, an instance whose path ends in NAME reads bit 5
-  // as 1, so a memory test must fail on this macro alone. The names live at
-  // module scope because %m inside a block with declarations adds the
-  // block's own name.
+  // as 1, so a memory test must fail on this macro alone. NAME may hold one
+  // star (u_slice2.*g_tag[1].u_tag.u_macro): the part before it must then
+  // appear in the path ahead of the ending, which matches the macro both in
+  // the RTL and in a netlist that synthesis flattened with its own generate
+  // names. The names live at module scope because %m inside a block with
+  // declarations adds the block's own name.
   string name;
   string path;
+  string head;
+  string tail;
+  int star;
+  int cut;
 
   initial begin
     stuck = '0;
     path = $sformatf("%m");
     if ($value$plusargs("bist_fault=%s", name)) begin
-      if (name.len() > 0 && name.len() <= path.len()) begin
-        if (path.substr(path.len() - name.len(), path.len() - 1) == name) begin
-          stuck[5] = 1'b1;
-          $display("%m: bit 5 stuck at 1 on every read");
+      star = -1;
+      for (int i = 0; i < name.len(); i++) if (name.getc(i) == "*") star = i;
+      head = (star < 0) ? "" : name.substr(0, star - 1);
+      tail = (star < 0) ? name : name.substr(star + 1, name.len() - 1);
+      if (tail.len() > 0 && tail.len() <= path.len()) begin
+        cut = path.len() - tail.len();
+        if (path.substr(cut, path.len() - 1) == tail) begin
+          for (int i = 0; i + head.len() <= cut; i++) begin
+            if (stuck[5] == 1'b0 && path.substr(i, i + head.len() - 1) == head) begin
+              stuck[5] = 1'b1;
+              $display("%s: bit 5 stuck at 1 on every read", path);
+            end
+          end
         end
       end
     end
