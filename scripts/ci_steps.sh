@@ -58,7 +58,7 @@ blocked() {
 step floorplan-check-test 5 python3 scripts/test_check_floorplan.py
 
 # DESIGN AND BENCH
-step signoff-top 90 signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j "$jobs" --out "$logs/signoff_top"
+step signoff-top 90 signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out "$logs/signoff_top"
 step signoff-slice 10 signoff run signoff/snoop_slice.toml --only lock,design -j "$jobs" --out "$logs/signoff_slice"
 
 # SLICE LAYOUT
