@@ -14,3 +14,7 @@ EQUIVALENCE := tools/equivalence.sh
 
 # The four-state simulator for the bench (make bench-fourstate): {files}, {top} and {seed} are filled in.
 FOURSTATE_SIM := poppy sim -f {files} --top {top} --seed {seed} --threads 2 --build-threads 2 --timescale 1ns/1ps
+
+# The gate-level simulator for make scan-shift: {files} and {top} are filled in. Timing is off, so the
+# routed netlists shift at zero delay.
+SCAN_SIM := poppy sim -f {files} --top {top} --seed 1 --threads 2 --build-threads 2 -nospecify --timescale 1ns/1ps
