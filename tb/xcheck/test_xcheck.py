@@ -24,6 +24,13 @@ def run(sim, out, *extra):
     return result.returncode, result.stdout + result.stderr
 
 
+def named_outputs(text):
+    verdict = [line for line in text.splitlines() if line.startswith("XCHECK FAIL")]
+    if not verdict or "unknown control outputs: " not in verdict[0]:
+        return set()
+    return set(verdict[0].split("unknown control outputs: ")[1].split(";")[0].split())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="four-state simulator command with {files}, {top} and {seed}")
@@ -48,14 +55,17 @@ def main():
 
     # RESET NEVER ASSERTED
     code, text = run(args.sim, out / "no_reset", "--plusarg", "+xcheck_no_reset")
-    verdict = [line for line in text.splitlines() if line.startswith("XCHECK FAIL")]
-    names = set()
-    if verdict and "unknown control outputs: " in verdict[0]:
-        names = set(verdict[0].split("unknown control outputs: ")[1].split(";")[0].split())
+    names = named_outputs(text)
     expect("no reset: run fails", code != 0, f"exit {code}")
     expect("no reset: unknown control outputs are named", bool(names) and names <= CONTROL | {"scan_out[11:0]"},
-           verdict[0] if verdict else text[-300:])
+           text[-300:])
     expect("no reset: host_req_credit is among them", "host_req_credit" in names, sorted(names))
+
+    # ONE OUTPUT FORCED UNKNOWN AFTER INITIALIZATION
+    for name in ("host_rsp_data", "apb_pslverr", "dev_req_ready"):
+        code, text = run(args.sim, out / f"force_{name}", "--plusarg", f"+xcheck_force_x={name}")
+        expect(f"{name} forced unknown: run fails naming it", code != 0 and named_outputs(text) == {name},
+               text[-300:])
 
     # RESET AS SPECIFIED
     code, text = run(args.sim, out / "reset")

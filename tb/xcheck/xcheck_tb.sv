@@ -165,6 +165,7 @@ module xcheck_tb;
 
   // SEQUENCE
   bit finished = 1'b0;
+  int mismatches = 0;
 
   initial begin
     logic [31:0] data;
@@ -200,6 +201,7 @@ module xcheck_tb;
     $display("XCHECK initialization ended %0d cycles after release", waited);
 
     phase = "after initialization";
+    force_unknown();
     repeat (AFTER_INIT) @(posedge clk);
 
     // APB reads of a pclk register and a core register
@@ -210,8 +212,8 @@ module xcheck_tb;
       $fatal(1, "XCHECK read of ID did not complete in %0d pclk cycles", ACCESS_LIMIT);
     end
     if (data !== ID_VALUE || error !== 1'b0) begin
-      summary();
-      $fatal(1, "XCHECK read of ID gave %h with pslverr %b", data, error);
+      mismatches++;
+      $error("XCHECK read of ID gave %h with pslverr %b", data, error);
     end
     apb_read(12'h004, data, error, completed);
     if (!completed) begin
@@ -238,8 +240,8 @@ module xcheck_tb;
       $fatal(1, "XCHECK no host response in %0d cycles", RESPONSE_LIMIT);
     end
     if (host_rsp_data[29:14] !== 16'h5A3C) begin
-      summary();
-      $fatal(1, "XCHECK host response %h does not carry the request's tag", host_rsp_data);
+      mismatches++;
+      $error("XCHECK host response %h does not carry the request's tag", host_rsp_data);
     end
     $display("XCHECK host response %h after %0d cycles, %0d metadata reads", host_rsp_data, waited, meta_reads);
 
@@ -249,10 +251,26 @@ module xcheck_tb;
     checking = 1'b0;
     summary();
     finished = 1'b1;
-    if (unknowns != 0) $fatal(1, "XCHECK %0d unknown control output samples", unknowns);
+    if (unknowns != 0 || mismatches != 0)
+      $fatal(1, "XCHECK %0d unknown control output samples, %0d wrong answers", unknowns, mismatches);
     $display("XCHECK PASS");
     $finish;
   end
+
+  // CHECKER SELF-TEST
+  // +xcheck_force_x=NAME holds one output unknown from the end of
+  // initialization, so a test can see the check fail on it.
+  task automatic force_unknown();
+    string name;
+    if (!$value$plusargs("xcheck_force_x=%s", name)) return;
+    $display("XCHECK note: %s is forced unknown", name);
+    case (name)
+      "host_rsp_data": force host_rsp_data = 'x;
+      "apb_pslverr":   force apb_pslverr = 1'bx;
+      "dev_req_ready": force dev_req_ready = 1'bx;
+      default: $fatal(1, "XCHECK no output %s to force", name);
+    endcase
+  endtask
 
   function automatic void summary();
     $display("XCHECK checked %0d clk edges and %0d pclk edges after release, %0d unknown samples",
