@@ -25,3 +25,45 @@ scan-shift-test:
 	@test -n '$(SCAN_SIM)' || { echo "scan-shift-test: SCAN_SIM is not set"; exit 1; }
 	python3 scripts/test_scan_shift.py --sim '$(SCAN_SIM)' $(addprefix --cells ,$(SCAN_CELLS)) \
 	  $(addprefix --macros ,$(SCAN_MACROS)) --slice build/snoop_slice/6_final.v
+
+# RESET UNKNOWNS
+# The short four-state run of the top: every control output known from reset
+# release through initialization, an APB read and a host request. FOURSTATE_SIM
+# comes from tools/tools.mk. The RTL run is the check; the netlist runs take
+# the synthesized or routed netlists of both levels instead.
+.PHONY: xcheck xcheck-synth xcheck-routed xcheck-test
+
+XCHECK_SEED ?= 1
+
+xcheck:
+	@test -n '$(FOURSTATE_SIM)' || { echo "xcheck: FOURSTATE_SIM is not set"; exit 1; }
+	python3 tb/xcheck/run_xcheck.py --sim '$(FOURSTATE_SIM)' --seed $(XCHECK_SEED) --out build/xcheck/rtl
+
+xcheck-synth:
+	@test -n '$(FOURSTATE_SIM)' || { echo "xcheck-synth: FOURSTATE_SIM is not set"; exit 1; }
+	python3 tb/xcheck/run_xcheck.py --sim '$(FOURSTATE_SIM)' --seed $(XCHECK_SEED) --out build/xcheck/synth \
+	  --netlist build/snoop_slice/1_synth.v build/snoop_filter/1_synth.v
+
+xcheck-routed:
+	@test -n '$(FOURSTATE_SIM)' || { echo "xcheck-routed: FOURSTATE_SIM is not set"; exit 1; }
+	python3 tb/xcheck/run_xcheck.py --sim '$(FOURSTATE_SIM)' --seed $(XCHECK_SEED) --out build/xcheck/routed \
+	  --netlist build/snoop_slice/6_final.v build/snoop_filter/6_final.v
+
+# The run must fail with the unknown outputs named when neither reset is asserted.
+xcheck-test:
+	@test -n '$(FOURSTATE_SIM)' || { echo "xcheck-test: FOURSTATE_SIM is not set"; exit 1; }
+	python3 tb/xcheck/test_xcheck.py --sim '$(FOURSTATE_SIM)' --out build/xcheck/test
+
+# SUMMED IR DROP
+# Slice and top drops add per rail, since the slice is fed through the top's
+# grid. Both levels' whole sign-off runs must be in build/signoff first.
+.PHONY: ir-sum ir-sum-test
+
+ir-sum:
+	@mkdir -p build/irsum
+	python3 scripts/check_ir_sum.py --slice build/signoff/snoop_slice/report.json \
+	  --top build/signoff/snoop_filter/report.json > build/irsum/ir_sum.txt 2>&1; \
+	status=$$?; cat build/irsum/ir_sum.txt; exit $$status
+
+ir-sum-test:
+	python3 scripts/test_check_ir_sum.py
