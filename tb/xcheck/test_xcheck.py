@@ -62,7 +62,7 @@ def main():
     expect("no reset: host_req_credit is among them", "host_req_credit" in names, sorted(names))
 
     # ONE OUTPUT FORCED UNKNOWN AFTER INITIALIZATION
-    for name in ("host_rsp_data", "apb_pslverr", "dev_req_ready"):
+    for name in ("host_rsp_data", "apb_prdata", "apb_pslverr", "dev_req_ready"):
         code, text = run(args.sim, out / f"force_{name}", "--plusarg", f"+xcheck_force_x={name}")
         expect(f"{name} forced unknown: run fails naming it", code != 0 and named_outputs(text) == {name},
                text[-300:])

@@ -266,6 +266,7 @@ module xcheck_tb;
     $display("XCHECK note: %s is forced unknown", name);
     case (name)
       "host_rsp_data": force host_rsp_data = 'x;
+      "apb_prdata":    force apb_prdata = 'x;
       "apb_pslverr":   force apb_pslverr = 1'bx;
       "dev_req_ready": force dev_req_ready = 1'bx;
       default: $fatal(1, "XCHECK no output %s to force", name);
