@@ -1,7 +1,9 @@
 # SCAN SHIFT
-# Both levels' routed netlists, every chain shifted in the simulator. SCAN_SIM
-# comes from tools/tools.mk, with {files} and {top} in place of its file list
-# and top. Reports go to build/scan/LEVEL.txt.
+# Both levels' routed netlists, every chain shifted in the simulator, then the
+# checker's own cases and the routed slice with one chain broken in the
+# simulated copy, which must fail. SCAN_SIM comes from tools/tools.mk, with
+# {files} and {top} in place of its file list and top. Reports go to
+# build/scan/LEVEL.txt.
 .PHONY: scan-shift scan-shift-test
 
 SCAN_CELLS := $(sort $(wildcard $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
@@ -17,14 +19,14 @@ scan-shift:
 	  --netlist build/snoop_slice/6_final.v $(SCAN_MODELS) --sim '$(SCAN_SIM)' --out build/scan/snoop_filter \
 	  --report build/scan/snoop_filter.txt; \
 	top=$$?; \
-	test $$slice -eq 0 && test $$top -eq 0
+	python3 scripts/test_scan_shift.py --sim '$(SCAN_SIM)' $(SCAN_MODELS) --slice build/snoop_slice/6_final.v; \
+	test=$$?; \
+	test $$slice -eq 0 && test $$top -eq 0 && test $$test -eq 0
 
-# The checker on the broken cases of tests/cases/scan, and on the routed slice
-# with one chain broken in the simulated copy.
+# The checker's own cases alone, which need no routed netlist.
 scan-shift-test:
 	@test -n '$(SCAN_SIM)' || { echo "scan-shift-test: SCAN_SIM is not set"; exit 1; }
-	python3 scripts/test_scan_shift.py --sim '$(SCAN_SIM)' $(addprefix --cells ,$(SCAN_CELLS)) \
-	  $(addprefix --macros ,$(SCAN_MACROS)) --slice build/snoop_slice/6_final.v
+	python3 scripts/test_scan_shift.py --sim '$(SCAN_SIM)' $(SCAN_MODELS)
 
 # RESET UNKNOWNS
 # The short four-state run of the top: every control output known from reset

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import datetime
+import hashlib
 import os
 import random
 import re
@@ -13,6 +15,10 @@ from pathlib import Path
 CLOCKS = ("clk", "pclk")
 HELD_HIGH = ("test_mode", "scan_en", "rst_n", "presetn")  # shift mode, resets deasserted
 HALF_PERIOD_NS = 5
+# Each shift runs once with the clocks in phase and once with pclk a nanosecond late and early. The two
+# clock trees are not balanced against each other, and a crossing without a working lockup latch fails
+# in one of the skewed runs.
+PCLK_OFFSETS_NS = (0, 1, -1)
 EXTRA_BITS = 64  # compared beyond the longest chain
 PHYSICAL = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", re.M)
 THRESHOLD = re.compile(r"_75t_(L|SL)$")
@@ -404,7 +410,7 @@ def netlist_copy(text, modules, library, breaks):
     return "".join(pieces)
 
 
-def testbench(top, cycles, patterns, width):
+def testbench(top, cycles, patterns, width, pclk_offset):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     connections = []
     for name in top.order:
@@ -420,9 +426,10 @@ def testbench(top, cycles, patterns, width):
             lines.append(f"  wire {bounds}{name};")
         connections.append(f"    .{name}({name})")
     lines.append(f"  {top.name} dut (\n" + ",\n".join(connections) + ");")
+    delays = {"clk": max(0, -pclk_offset), "pclk": max(0, pclk_offset)}
     for clock in CLOCKS:
         if clock in top.ports:
-            lines.append(f"  always #{HALF_PERIOD_NS} {clock} = ~{clock};")
+            lines.append(f"  initial begin #{delays[clock]}; forever #{HALF_PERIOD_NS} {clock} = ~{clock}; end")
     lines.append("  initial begin")
     words = ["".join(str(patterns[chain][cycle]) for chain in reversed(range(width))) for cycle in range(cycles)]
     lines.append(f"    scan_in = {width}'b{words[0]};")
@@ -460,6 +467,35 @@ def judge(observed, sent, length, inverted):
     return first, follows
 
 
+def simulate(template, file_list, folder, cycles, width, timeout):
+    """Words of scan_out by cycle, and what kept the run from giving all of them."""
+    command = template.format(files=shlex.quote(str(file_list.resolve())), top="scan_shift_tb")
+    log = folder / "sim.log"
+    # The simulator runs in a session of its own, so a time-out ends all that it started.
+    run = subprocess.Popen(command, shell=True, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                           text=True, start_new_session=True)
+    try:
+        printed = run.communicate(timeout=timeout)[0]
+    except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGKILL)
+        run.wait()
+        return {}, f"simulator timed out after {timeout} s"
+    log.write_text(printed)
+    observed = {}
+    done = False
+    for line in printed.splitlines():
+        match = re.fullmatch(r"\s*SHIFT (\d+) ([01xzXZ]+)\s*", line)
+        if match and len(match.group(2)) == width:
+            observed[int(match.group(1))] = match.group(2).lower()
+        elif line.strip() == "SHIFT DONE":
+            done = True
+    if run.returncode != 0:
+        return observed, f"simulator exit {run.returncode} (see {log})"
+    if not done or sorted(observed) != list(range(cycles)):
+        return observed, f"simulator printed {len(observed)} of {cycles} cycles (see {log})"
+    return observed, ""
+
+
 # MAIN
 
 def main():
@@ -488,7 +524,12 @@ def main():
             Path(args.report).write_text("\n".join(lines) + "\n")
         return code
 
-    say(f"Scan shift of {args.top} ({', '.join(args.netlist)})")
+    say(f"Scan shift of {args.top}")
+    for path in args.netlist:
+        if Path(path).is_file():
+            stamp = datetime.datetime.fromtimestamp(Path(path).stat().st_mtime, datetime.timezone.utc)
+            digest = hashlib.md5(Path(path).read_bytes()).hexdigest()
+            say(f"Netlist {path}, written {stamp:%Y-%m-%d %H:%M} UTC, md5 {digest}")
 
     # READ
     try:
@@ -585,13 +626,12 @@ def main():
 
     # SIMULATE
     traced = [chain for chain in chains if not chain.fault]
-    observed = {}
-    sim_fault = ""
     cycles = (max(chain.length for chain in traced) if traced else 0) + EXTRA_BITS
     generators = [random.Random(1000 + index) for index in range(args.chains)]
     patterns = [[generator.getrandbits(1) for _ in range(cycles)] for generator in generators]
-    if not args.sim:
-        sim_fault = "no simulator command given"
+    runs = []  # (pclk offset, observed words by cycle, fault of the run)
+    if traced and not args.sim:
+        runs.append((0, {}, "no simulator command given"))
     elif traced:
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
@@ -601,33 +641,15 @@ def main():
             copy.write_text(netlist_copy(texts[path], [module for module in modules.values() if module.path == path],
                                          library, breaks if path == top.path else {}))
             copies.append(copy)
-        bench = out / "scan_shift_tb.v"
-        bench.write_text(testbench(top, cycles, patterns, args.chains))
-        file_list = out / "files.f"
-        file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in args.cells + args.macros + copies + [bench]))
-        command = args.sim.format(files=shlex.quote(str(file_list.resolve())), top="scan_shift_tb")
-        say(f"Simulation: {cycles} shift cycles")
-        # The simulator runs in a session of its own, so a time-out ends all that it started.
-        run = subprocess.Popen(command, shell=True, cwd=out, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               text=True, start_new_session=True)
-        try:
-            printed = run.communicate(timeout=args.timeout)[0]
-            (out / "sim.log").write_text(printed)
-            done = False
-            for line in printed.splitlines():
-                match = re.fullmatch(r"\s*SHIFT (\d+) ([01xzXZ]+)\s*", line)
-                if match and len(match.group(2)) == args.chains:
-                    observed[int(match.group(1))] = match.group(2).lower()
-                elif line.strip() == "SHIFT DONE":
-                    done = True
-            if run.returncode != 0:
-                sim_fault = f"simulator exit {run.returncode} (see {out / 'sim.log'})"
-            elif not done or sorted(observed) != list(range(cycles)):
-                sim_fault = f"simulator printed {len(observed)} of {cycles} cycles (see {out / 'sim.log'})"
-        except subprocess.TimeoutExpired:
-            os.killpg(run.pid, signal.SIGKILL)
-            run.wait()
-            sim_fault = f"simulator timed out after {args.timeout} s"
+        say(f"Simulation: {cycles} shift cycles, pclk offsets {', '.join(f'{offset:+d} ns' for offset in PCLK_OFFSETS_NS)}")
+        for offset in PCLK_OFFSETS_NS:
+            folder = out / f"pclk_{offset:+d}ns"
+            folder.mkdir(exist_ok=True)
+            bench = folder / "scan_shift_tb.v"
+            bench.write_text(testbench(top, cycles, patterns, args.chains, offset))
+            file_list = folder / "files.f"
+            file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in args.cells + args.macros + copies + [bench]))
+            runs.append((offset, *simulate(args.sim, file_list, folder, cycles, args.chains, args.timeout)))
 
     # REPORT
     say()
@@ -638,14 +660,19 @@ def main():
         through = f" via {', '.join(chain.through)}" if chain.through else ""
         if chain.fault:
             result, detail = "FAIL", f"not traced: {chain.fault}"
-        elif sim_fault:
-            result, detail = "FAIL", sim_fault
         else:
             column = args.chains - 1 - index
-            seen = "".join(observed[cycle][column] for cycle in range(cycles))
-            first, follows = judge(seen, patterns[index], chain.length, chain.inversions % 2)
-            result, detail = ("FAIL", f"first mismatch {first}; {follows}") if first else \
-                ("PASS", f"{cycles - chain.length + 1} bits compared{through}")
+            problems = []
+            for offset, observed, fault in runs:
+                if fault:
+                    problems.append(fault)
+                    continue
+                seen = "".join(observed[cycle][column] for cycle in range(cycles))
+                first, follows = judge(seen, patterns[index], chain.length, chain.inversions % 2)
+                if first:
+                    problems.append(f"pclk {offset:+d} ns: first mismatch {first}; {follows}")
+            result, detail = ("FAIL", " | ".join(problems)) if problems else \
+                ("PASS", f"{cycles - chain.length + 1} bits compared in {len(runs)} runs{through}")
         failures += result == "FAIL"
         length = str(chain.length) if not chain.fault else "-"
         lockups = str(chain.lockups) if not chain.fault else "-"

@@ -17,7 +17,7 @@ def chain(index, result, text=""):
 # (name, netlists, top, chains, extra arguments, exit code, lines that must appear)
 RUNS = [
     ("good_block", ["good_block.v"], "scan_block", 2, [], 0,
-     [chain(0, "PASS"), r"^\s*0\s+3\s+1\s+true\s+PASS", r"^\s*1\s+3\s+0\s+inverted\s+PASS", "SCAN SHIFT PASS"]),
+     [r"^\s*0\s+3\s+1\s+true\s+PASS.*in 3 runs", r"^\s*1\s+3\s+0\s+inverted\s+PASS", "SCAN SHIFT PASS"]),
     ("good_top", ["good_top.v", "good_block.v"], "scan_top", 5, [], 0,
      [r"^\s*0\s+2\s+0\s+true\s+PASS", r"^\s*3\s+3\s+1\s+inverted\s+PASS.*via u_block1\.scan_in\[0\]",
       r"^\s*4\s+3\s+0\s+inverted\s+PASS.*via u_block1\.scan_in\[1\]", "SCAN SHIFT PASS: 5 chains"]),
@@ -33,6 +33,10 @@ RUNS = [
      [chain(0, "PASS"), chain(1, "PASS"), r"FAIL coverage: scan_block: on no chain: flop_c"]),
     ("through_logic", ["through_logic.v"], "scan_block", 2, [], 1,
      [chain(1, "FAIL", "passes through NAND2x1_ASAP7_75t_R _101_ pin Y")]),
+    ("no_lockup", ["no_lockup.v"], "scan_block", 2, [], 1,
+     [chain(0, "FAIL", "pclk +1 ns: first mismatch"), chain(1, "PASS")]),
+    ("high_latch", ["high_latch.v"], "scan_block", 2, [], 1,
+     [chain(0, "FAIL", "pclk +1 ns: first mismatch"), chain(1, "PASS")]),
     ("loop", ["loop.v"], "scan_block", 2, [], 1, [chain(1, "FAIL", "loop at net q_5")]),
     ("unparsed", ["unparsed.v"], "scan_block", 2, [], 2, [r"UNREADABLE .*unparsed\.v:\d+: unexpected character '~'"]),
     ("unknown_cell", ["unknown_cell.v"], "scan_block", 2, [], 2,
