@@ -31,6 +31,17 @@ source flow/$::env(DESIGN)/pins.tcl
 buffer_ports
 global_connect
 
+# Every net between a port and its buffer is held, so that no repair removes the buffer or puts logic at
+# the port. Without this, timing-driven placement replaced the top's apb_pwdata[17] buffer by an inverter,
+# which the tree stage's repair then merged into an AO22, and sign-off found logic at the port.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCKS) [$bterm getName]] >= 0} {
+    continue
+  }
+  $net setDoNotTouch 1
+}
+
 # TIMING-DRIVEN PLACEMENT
 # Cells swell until routes need at most 90% of the tracks, which leaves room for the clock tree and the
 # hold buffers that come after. A level may also keep free sites beside every cell: the top's band
