@@ -92,10 +92,9 @@ module xcheck_tb;
       if ($isunknown(dev_req_ready))   unknown("dev_req_ready", 64'(dev_req_ready));
       if ($isunknown(dev_rsp_valid))   unknown("dev_rsp_valid", 64'(dev_rsp_valid));
       if ($isunknown(meta_req_valid))  unknown("meta_req_valid", 64'(meta_req_valid));
-      if ($isunknown(scan_out[11:0]))  unknown("scan_out[11:0]", 64'(scan_out[11:0]), 12);
-      for (int s = 0; s < 4; s++)
-        if ($isunknown(scan_out[12*s+12 +: 12]))
-          unknown($sformatf("scan_out[%0d:%0d]", 12*s+23, 12*s+12), 64'(scan_out[12*s+12 +: 12]), 12);
+      // scan_out is left out: in mission mode each bit follows the last flop
+      // of its chain, a data flop with no reset value, and the tester reads it
+      // only in shift, where the scan shift check requires it known
       if (host_rsp_valid === 1'b1 && $isunknown(host_rsp_data)) unknown("host_rsp_data", 64'(host_rsp_data), 32);
       if (host_bi_valid === 1'b1 && $isunknown(host_bi_data))   unknown("host_bi_data", host_bi_data, 64);
       if (dev_rsp_valid === 1'b1 && $isunknown(dev_rsp_data))   unknown("dev_rsp_data", 64'(dev_rsp_data), 16);
