@@ -6,6 +6,7 @@
 all: flow
 
 include tools/tools.mk
+include scripts/checks.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
@@ -16,7 +17,15 @@ clean:
 ci:
 	bash scripts/ci_steps.sh
 
-# A whole sign-off run of each level, slice first, on the full flow's results.
+# A whole sign-off run of each level, slice first, on the full flow's results, then the project's own
+# checks of the routed netlists and of both levels' drops together. Every step runs, and the target fails
+# if any of them failed.
 signoff: flow flat
-	signoff run signoff/snoop_slice.toml -j 8 --out build/signoff/snoop_slice
-	signoff run signoff/snoop_filter.toml -j 8 --out build/signoff/snoop_filter
+	status=0; \
+	signoff run signoff/snoop_slice.toml -j 8 --record --out build/signoff/snoop_slice || status=1; \
+	signoff run signoff/snoop_filter.toml -j 8 --record --out build/signoff/snoop_filter || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck-routed || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	exit $$status

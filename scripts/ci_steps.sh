@@ -56,6 +56,12 @@ blocked() {
 
 # PROJECT CHECK ON BROKEN INPUTS
 step floorplan-check-test 5 python3 scripts/test_check_floorplan.py
+step scan-shift-test 10 make scan-shift-test
+step xcheck-test 10 make xcheck-test
+step ir-sum-test 5 make ir-sum-test
+
+# UNKNOWNS AFTER RESET
+step xcheck 10 make xcheck
 
 # DESIGN AND BENCH
 step signoff-top 90 signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out "$logs/signoff_top"
