@@ -121,6 +121,66 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - S4
+     - top
+     - 7d0c3d3
+     - routed, whole sign-off
+     - +91.5 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - R3
+     - slice
+     - 7d0c3d3
+     - routed, final
+     - +74.3
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 12,517
+   * - R4
+     - top
+     - 7d0c3d3
+     - routed, final
+     - +51.7
+     - 0
+     - +4.7
+     - 0
+     - not run
+     - 100,541
+   * - F2
+     - assembly
+     - 7d0c3d3
+     - flat timing of R3 and R4
+     - +51.7
+     - 0
+     - +2.2
+     - n/a
+     - n/a
+     - n/a
+   * - S5
+     - slice
+     - 7d0c3d3
+     - routed, whole sign-off
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S6
+     - top
+     - 7d0c3d3
+     - routed, whole sign-off
+     - +67.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -130,6 +190,14 @@ slice's first run read 1.28% of drop, and the M5 and M6 straps were made
 denser (2.7 um, with 1.08 um M5 straps over the PLRU macro). The top's first
 estimate was 4.7%, and M7 and M8 straps and dense M5 and M6 over the register
 files brought it under the limit.
+
+S4 ran the flow of commit 7d0c3d3; R3, R4, F2, S5 and S6 ran that of 010b91c,
+which holds the nets between ports and their buffers (``runs/reset_and_ports.rst``).
+S5 and S6 are SIGNOFF OPEN: every check passed but the mutant check, whose
+baseline fails as in ``mutants_baseline.rst``, and the top's ``levels``, which
+follows the slice's verdict. The summed drop of S5 and S6 is 1.75% on VDD and
+2.54% on VSS (``make ir-sum``, at most 3%). Excerpts of both reports are in
+``signoff_excerpts.rst``.
 
 n/r: not recorded by that run. Records:
 
@@ -141,3 +209,6 @@ n/r: not recorded by that run. Records:
 - ``slice_signoff_first.rst``: S1, the first whole sign-off run of the slice.
 - ``mutants_baseline.rst``: the mutant check's baseline run that fails on the
   RTL as Yosys reads it.
+- ``reset_and_ports.rst``: S3 to S6, the reset bypass that synthesis built
+  with a redundant term, and the port buffer that repair removed.
+- ``signoff_excerpts.rst``: the verdict lines and worst paths of S5 and S6.
