@@ -1178,6 +1178,7 @@ module snoop_filter_tb;
     case_retry_overflow();
     case_meta_backpressure();
     case_pending_overflow();
+    case_wide_tags();
   endtask
 
   // addresses outside the map and unaligned ones end with pslverr
@@ -2033,6 +2034,24 @@ module snoop_filter_tb;
     clear_logs();
     for (int i = 0; i < 40; i++) expect_device((i % 3 == 0) ? DEV_WRITE : DEV_READ, make_line(0, 150 + i, 'h780), device_tag);
     settle(8000);
+    close_case();
+  endtask
+
+  // Tags elsewhere stay below bit 12, so the upper check-bit terms of the
+  // ways are never exercised. Two sets on each slice are filled with tags of
+  // all ones and of alternating bits, and a ninth miss decodes all eight ways.
+  task automatic case_wide_tags();
+    bit [15:0] tag;
+    case_begin("wide_tags");
+    clear_logs();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int t = 0; t < 9; t++) begin
+        expect_host((t % 2 == 0) ? RD_OWN : RD_SHARED, make_line(slice, 252, 'hFFFFF0 + t), tag);
+        expect_host((t % 2 == 0) ? RD_SHARED : RD_OWN, make_line(slice, 255, ((t % 2 == 0) ? 'hAAAAA0 : 'h555550) + t), tag);
+      end
+    end
+    settle();
+    expect_counters("wide_tags");
     close_case();
   endtask
 
