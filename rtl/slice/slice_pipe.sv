@@ -475,9 +475,16 @@ module slice_pipe #(
   assign tag_set = s4.line[7:0];
 
   // PLRU write-back
+  // Each lane is written at a constant offset. A variable offset becomes a
+  // part-select with a negative base in the Yosys reading, which Verilator
+  // reads as a shift, so the mutant check's netlist wrote lanes 1 to 3 as 0.
   always_comb begin
     plru_data = plru_word4;
-    plru_data[7*s4.line[1:0] +: 7] = touched_tree4;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (s4.line[1:0] == 2'(lane)) begin
+        plru_data[7*lane +: 7] = touched_tree4;
+      end
+    end
   end
 
   // A touch that leaves the tree as it was is not written back, which
