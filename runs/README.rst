@@ -181,6 +181,16 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - S7
+     - slice
+     - d0eff8b
+     - routed, whole sign-off, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -198,6 +208,12 @@ baseline fails as in ``mutants_baseline.rst``, and the top's ``levels``, which
 follows the slice's verdict. The summed drop of S5 and S6 is 1.75% on VDD and
 2.54% on VSS (``make ir-sum``, at most 3%). Excerpts of both reports are in
 ``signoff_excerpts.rst``.
+
+S7 ran on RTL d0eff8b, whose PLRU write-back at constant lane offsets
+synthesizes to the same slice netlist, so it judged the layout of S5 again.
+The mutant check ran for the first time on the slice: 26 of 30 caught (at
+least 85%) and 16 of 20 in the control draw (at least 70%). Every check
+passed, and the verdict was SIGNOFF PASS.
 
 n/r: not recorded by that run. Records:
 
