@@ -191,6 +191,16 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 12,517
+   * - S8
+     - top
+     - d0eff8b
+     - routed, whole sign-off
+     - +67.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -214,6 +224,14 @@ synthesizes to the same slice netlist, so it judged the layout of S5 again.
 The mutant check ran for the first time on the slice: 26 of 30 caught (at
 least 85%) and 16 of 20 in the control draw (at least 70%). Every check
 passed, and the verdict was SIGNOFF PASS.
+
+S8 judged the top's layout of S6 again on RTL d0eff8b. Every check passed
+but two. The mutant check caught 22 of 30 (73.3%, bar 85%; control draw 15 of
+20, bar met), which stands in ``signoff/pending``. The ``levels`` check found
+the slice's report at PASS, but the run had read the pending list before the
+slice passed, with a row for ``levels`` that was then stale, so the verdict
+was FAIL on that row. The row was removed in commit a7cec3e; the next whole
+run should end OPEN on the mutant bar alone.
 
 n/r: not recorded by that run. Records:
 
