@@ -87,3 +87,9 @@ max = 11
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 99540
+max = 100550                     # 361.53 x 278.10 um, 1.3:1

@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 12390
+max = 12520                      # 79.11 x 158.22 um at 54% utilization
