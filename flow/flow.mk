@@ -5,7 +5,8 @@
 .PHONY: FORCE flow ci-flow
 
 LEVELS := snoop_slice snoop_filter
-STAGES := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image ir views image
+STAGES := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image assembly_image ir views \
+  image
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -102,7 +103,8 @@ endef
 # Every layout stage reads the kit script and the tools' own settings.
 layout_kit = flow/kit.tcl $(LAYOUT_SETTINGS)
 kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
-STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image ir views image checks equivalence
+STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image assembly_image ir views image checks \
+  equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
   build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
@@ -276,6 +278,13 @@ build/%/routed.png: build/%/stamps/routed_image
 	$(call run_stage,routed_image,IMAGE_DEF=build/$*/6_final.def IMAGE_PNG=$(CURDIR)/$@ \
 	  IMAGE_RESOLUTION=$($*_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl)
 
+# The merged GDS of a level, slices and cells drawn, on the signal metals.
+KLAYOUT_LAYERS := $(KIT_DIR)/KLayout/asap7.lyp
+build/%/stamps/assembly_image: build/%/6_final.gds flow/gds_image.py FORCE
+	@$(stamp)
+build/%/assembly.png: build/%/stamps/assembly_image
+	$(call run_stage,assembly_image,python3 flow/gds_image.py build/$*/6_final.gds $(KLAYOUT_LAYERS) $(CURDIR)/$@ 900)
+
 # CHECKS AT GLOBAL PLACEMENT
 # Macros out of place, open supply pins and scan chains out of bounds; then, for the flow's constraints
 # and each mode's, names that match nothing and unconstrained endpoints. Each check has a report of its
@@ -330,6 +339,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-final_timing: build/$(level)/reports/f
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views/abstract.lef))
 $(foreach level,$(LEVELS),$(eval $(level)-image: build/$(level)/placed.png))
 $(foreach level,$(LEVELS),$(eval $(level)-routed_image: build/$(level)/routed.png))
+$(foreach level,$(LEVELS),$(eval $(level)-assembly_image: build/$(level)/assembly.png))
 $(foreach level,$(LEVELS),$(eval $(level)-ir: build/$(level)/reports/ir.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-checks: build/$(level)/reports/checks.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/reports/equivalence.txt))
@@ -338,7 +348,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/reports/eq
 # Both levels to GDS with their timing by mode, pictures and supply drop, the slice's views, and the
 # flat timing of the assembly.
 flow: $(foreach level,$(LEVELS),$(addprefix $(level)-,timing image gds final_timing routed_image ir)) \
-  snoop_slice-views flat
+  snoop_slice-views snoop_filter-assembly_image flat
 
 # The slice from synthesis through global placement, its checks, and the proof of its netlist.
 ci-flow: snoop_slice-checks snoop_slice-equivalence
