@@ -18,14 +18,18 @@ ci:
 	bash scripts/ci_steps.sh
 
 # A whole sign-off run of each level, slice first, on the full flow's results, then the project's own
-# checks of the routed netlists and of both levels' drops together. Every step runs, and the target fails
-# if any of them failed.
+# checks of the routed netlists, of both levels' drops together and of the placed floorplans. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: flow flat
 	status=0; \
-	signoff run signoff/snoop_slice.toml -j 8 --record --out build/signoff/snoop_slice || status=1; \
-	signoff run signoff/snoop_filter.toml -j 8 --record --out build/signoff/snoop_filter || status=1; \
+	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/snoop_slice || status=1; \
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/snoop_filter || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-routed || status=1; \
 	$(MAKE) ir-sum || status=1; \
+	$(MAKE) floorplan-check || status=1; \
 	exit $$status

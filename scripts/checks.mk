@@ -69,3 +69,23 @@ ir-sum:
 
 ir-sum-test:
 	python3 scripts/test_check_ir_sum.py
+
+# FLOORPLAN AND SCAN TARGETS
+# Each level's placed DEF and flow settings against the floorplan and scan targets. CI runs the slice
+# alone, at detailed placement of its own flow.
+.PHONY: floorplan-check
+
+FLOORPLAN_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+FLOORPLAN_CELL_LEF := $(addprefix $(FLOORPLAN_LEF_DIR)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --level snoop_slice --def build/snoop_slice/3_2_place.def \
+	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeram_256x64.lef $(FLOORPLAN_LEF_DIR)/fakeram7_64x28.lef \
+	  --flow-mk flow/flow.mk --floorplan flow/snoop_slice/floorplan.tcl; \
+	slice=$$?; \
+	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/3_2_place.def \
+	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef \
+	    build/snoop_slice/views/abstract.lef \
+	  --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
+	top=$$?; \
+	test $$slice -eq 0 && test $$top -eq 0
