@@ -201,6 +201,16 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - L1
+     - both
+     - d0eff8b
+     - routed, sign-off lock, placement, bench and goals
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 12,517 and 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -232,6 +242,13 @@ the slice's report at PASS, but the run had read the pending list before the
 slice passed, with a row for ``levels`` that was then stale, so the verdict
 was FAIL on that row. The row was removed in commit a7cec3e; the next whole
 run should end OPEN on the mutant bar alone.
+
+L1 took the outline goals of the locked limits (die area, slice 12,390 to
+12,520 um2 and top 99,540 to 100,550 um2) on the layouts of S7 and S8, with
+``--only lock,placement,goals`` on the slice and ``lock,placement,bench,goals``
+on the top (bench for the top's other goals). Lock, placement and goals passed
+at both levels: ``die_area_um2=12517`` and ``die_area_um2=1.0054e+05`` (the
+die 361.53 x 278.10 um, 100,541 um2).
 
 n/r: not recorded by that run. Records:
 
