@@ -5,11 +5,13 @@ Chip integration takes ``snoop_filter`` as one hardened block. Its die is
 361.53 x 278.10 um. The four slices (``u_slice0`` to ``u_slice3``, west to
 east) sit in a row along the north edge, and the top's logic band lies along
 the south edge under them. The chip connects to the top's ports only. The
-slices are hardened blocks of their own inside it, so they show up in the
-netlist and the parasitics but need nothing from the chip.
+slices are hardened blocks of their own inside it, so they appear in the
+netlist and the parasitics but have no pins at the chip.
 
-The slice is signed off (S7). The top is not: S8 passed every check but the
-mutant check, which is described under open items below.
+The slice is signed off (S7). The top is not. S8 passed every check but the
+mutant check, which stays open (see the last section), and a ``levels`` row
+of the pending list that the slice's pass had made stale and that has since
+been removed.
 
 Views
 -----
@@ -29,17 +31,17 @@ so no figure here was read from them.
      - the top's layout with the four slice layouts merged in
      - placed as one hard macro
    * - ``snoop_filter.lef``
-     - abstract: signal pins on the south and west edges, obstructions on
-       M1 to M7, supply pins on M8 and M9
-     - chip floorplan and routing; chip routing over the block is limited to
-       M8 and M9
+     - abstract with signal pins on the south and west edges, obstructions
+       on M1 to M7 and supply pins on M8 and M9
+     - chip floorplan and routing, which crosses the block on M8 and M9
+       only
    * - ``snoop_filter_slow.lib``, ``snoop_filter_typical.lib``,
        ``snoop_filter_fast.lib``
      - timing model of the routed block at the kit's SS, TT and FF corners
      - one per corner in the chip's timer, in place of the netlist
    * - ``snoop_filter.v``, ``snoop_slice.v``
-     - routed netlists of the top and of the slice; the top instantiates
-       ``snoop_slice`` four times
+     - routed netlists of the top and of the slice, with ``snoop_slice``
+       instantiated four times in the top
      - both are read, then ``snoop_filter`` is linked
    * - ``snoop_filter_<corner>.spef``, ``snoop_slice_<corner>.spef``
      - extracted parasitics of each level
@@ -48,7 +50,7 @@ so no figure here was read from them.
    * - ``snoop_filter_func.sdc``, ``snoop_filter_bist.sdc``,
        ``snoop_filter_shift.sdc``
      - block constraints of each mode
-     - stand-alone: each file sources nothing else
+     - stand-alone, since each file sources nothing else
    * - ``MANIFEST``
      - every file above with its sha256, the commit it was built from and
        the run that made it
@@ -226,14 +228,14 @@ Clocks
    * - ``clk``
      - 1111 ps (900 MHz)
      - 10 ns (100 MHz)
-     - core, slices and BIST; uncertainty 35 ps setup, 8 ps hold
+     - core, slices and BIST, with 35 ps setup and 8 ps hold uncertainty
    * - ``pclk``
      - 10 ns (100 MHz)
      - 10 ns
-     - APB, asynchronous to ``clk``; uncertainty 200 ps setup, 8 ps hold
+     - APB, asynchronous to ``clk``, with 200 ps setup and 8 ps hold
+       uncertainty
 
-Both clocks enter on the west edge. In ``shift`` the tester drives both at
-10 ns. The paths between ``clk`` and ``pclk`` are bounded at 1000 ps in
+Both clocks enter on the west edge. The paths between ``clk`` and ``pclk`` are bounded at 1000 ps in
 ``func`` and ``bist`` and at 5 ns in ``shift``, with no hold check.
 
 The port budgets count from the mean clock arrival at the top's port
@@ -260,7 +262,7 @@ pin:
 
 The skew between the ``clk`` port registers is 8.7 ps at SS (S8). The
 insertion delays across the hierarchy, from ``clk`` to the slice clock pins
-and inside each slice, are given in the specification, section Clocks and
+and inside each slice, are given in the Specification, section Clocks and
 resets.
 
 Resets
@@ -280,12 +282,12 @@ Resets
      - ``pclk``
      - 50 ns
 
-Both are active low and may be asserted and released at any time, since the
-block synchronizes them in every domain that they reach. The effect of each
-reset alone and the reasons for its length are in the specification, section
-Clocks and resets. The host link controller, the device fabric port and the
-memory controller must share ``rst_n`` with the filter, as the interface
-document states under Neighbour rules. The paths from both reset pins are
+Both are active low and may change at any time relative to the clocks,
+since the block synchronizes them in every domain that they reach. The
+effect of each reset alone and the reasons for its length are in the
+Specification, section Clocks and resets. The host link controller, the
+device fabric port and the memory controller must share ``rst_n`` with the
+filter (Interface, section Neighbour rules). The paths from both reset pins are
 bounded at 1000 ps in ``func`` and ``bist`` and 5 ns in ``shift``.
 
 Port budgets
@@ -343,7 +345,7 @@ of the ``clk`` period, which the Slice budget derives in its section Top
 ports and crossings. The sign-off configuration checks the same figures in
 every mode.
 
-The filter is correct only if its neighbours keep the rules in the interface
+The filter is correct only if its neighbours keep the rules in the Interface
 document, section Neighbour rules. They belong in the host link controller's,
 the device fabric port's and the memory controller's own specifications, and
 the chip's verification must hold them there.
@@ -360,12 +362,12 @@ Test hookup
      - in scan shift
    * - ``test_mode``
      - held at 0
-     - 1: the raw resets bypass their synchronizers
+     - 1, so the raw resets bypass their synchronizers
    * - ``scan_en``
      - held at 0
-     - 1: every scan flop takes its scan input
+     - 1, so every scan flop takes its scan input
    * - ``scan_in[59:0]``, ``scan_out[59:0]``
-     - free
+     - unused
      - chains
 
 The constraints of ``func`` and ``bist`` set both controls to 0, so the chip
@@ -420,7 +422,7 @@ Estimates and open items
 - The top is not signed off. Its mutant check caught 22 of 30 mutants
   (73.3%, against 85%) in S8 and stands in the pending list. Eight survivors
   (0, 1, 3, 9, 16, 18, 23 and 25) need better tests.
-- Hold margins at the top are small: +5.9 ps at FF in sign-off (S8), at
-  ``host_req_data[51]``, and +2.2 ps in the flat timing (F2).
+- Hold margins at the top are small. The worst is +5.9 ps at FF in sign-off
+  (S8), at ``host_req_data[51]``, and +2.2 ps in the flat timing (F2).
 - The hand-off views are described here by what ``make handoff`` writes.
   Their figures must be checked against ``MANIFEST`` once they are built.

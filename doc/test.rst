@@ -15,7 +15,7 @@ to the macro wrappers through a register at each slice boundary and a second
 one next to each macro. Each wrapper holds the 2:1 BIST mux on every macro
 input, the read capture flop and a comparator with a sticky fail bit. The
 march, its backgrounds and what happens after it are given in the
-specification, section Memory BIST.
+Specification, section Memory BIST.
 
 We run BIST from APB in this order. Every register named here is in the
 ``core`` domain, so each access goes through the APB crossing.
@@ -35,12 +35,12 @@ We run BIST from APB in this order. Every register named here is in the
    * - 2
      - write 0x1
      - ``CONTROL`` (0x08)
-     - start; this clears every fail bit
+     - start, which also clears every fail bit
    * - 3
      - read
      - ``STATUS``
-     - ``bist_refused`` [5] at 1 means that the filter was not empty; write
-       0x8 to ``CONTROL`` to clear it and start again once traffic has
+     - ``bist_refused`` [5] at 1 means that the filter was not empty. Write
+       0x8 to ``CONTROL`` to clear it, and start again once traffic has
        drained
    * - 4
      - read until set
@@ -128,7 +128,7 @@ bit 21 the refetch queue (``u_refetch_ram.g_rf64.u_macro``,
 
 The bench count includes the APB accesses on both ends, so it bounds the
 march from above. The count from the march itself is derived in the
-specification, section Memory BIST.
+Specification, section Memory BIST.
 
 Scan
 ----
@@ -262,8 +262,8 @@ routed netlists alone.
    * - ``make bench BENCH_ONLY=bist``
      - RTL
      - ``+test=bist``, and ``+test=bist_fault`` with read bit 5 of tag macro
-       1 of ``u_slice2`` stuck; the second passes only if that macro's bit
-       alone is set
+       1 of ``u_slice2`` stuck, which passes only if that macro's bit alone
+       is set
      - both pass, 2,685 cycles (S8)
    * - the sign-off ``gatesim`` check, in ``make signoff``
      - synthesized and routed netlists of both levels
@@ -272,14 +272,14 @@ routed netlists alone.
    * - ``make scan-shift``
      - routed netlists
      - the 12 slice chains and the 60 assembly chains, each shifted with a
-       random pattern, with ``pclk`` in phase and 1 ns early and late; then
-       the checker's failing cases, a routed slice with a broken chain among
-       them
+       random pattern, with ``pclk`` in phase and 1 ns early and late, then
+       the checker's failing cases (a routed slice with a broken chain among
+       them)
      - pass on R3 and R4
    * - ``make xcheck-routed``
      - routed netlists of both levels
-     - the four-state run: no control output unknown from reset release
-       through initialization, an APB read and a host request
+     - the four-state run, in which no control output may be unknown from
+       reset release through initialization, an APB read and a host request
      - pass on R3 and R4
 
 ``make scan-shift`` writes its reports to ``build/scan/``, one line per
