@@ -86,7 +86,7 @@ foreach corner $corners {
   checked_report ${prefix}_setup.rpt report_checks -path_delay max -corner $corner -group_path_count 20 \
     -fields {slew cap input fanout} -digits 1
   checked_report ${prefix}_hold.rpt report_checks -path_delay min -corner $corner -group_path_count 20 \
-    -fields {slew cap input fanout} -digits 1
+    -format full_clock_expanded -fields {slew cap input fanout} -digits 1
   puts [format "FLAT %s %s %s copies %d wns %.1f tns %.1f hold %.1f ps" $top $::env(MODE) $corner [llength $copies] \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 
@@ -106,4 +106,112 @@ foreach corner $corners {
     lappend slacks [get_property $path slack]
   }
   puts [format "FLAT %s %s %s registers to registers setup %.1f hold %.1f ps" $top $::env(MODE) $corner {*}$slacks]
+}
+
+# CLOCK TREES
+# Every register and macro clock pin of both levels, with the early and late arrival of each clock's
+# rising edge at each corner. A pin behind an inverting tree takes the edge that it sees. The times carry
+# the early and late derates, so a spread between pins includes them.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set macro_pins {}
+foreach lib $::env(FLAT_MACRO_LIB) {
+  set ref [file rootname [file tail $lib]]
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $ref" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter is_clock] {
+      dict set sinks [get_full_name $pin] $pin
+      dict set macro_pins [get_full_name $pin] 1
+    }
+  }
+}
+if {![dict size $macro_pins]} {
+  error "flat timing: no macro clock pin found"
+}
+
+set arrivals {}
+set reached {}
+foreach corner $corners {
+  dict for {name pin} $sinks {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    foreach line [split $text \n] {
+      if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock rise_early rise_late fall_early fall_late]} continue
+      if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+        dict set arrivals $clock $corner $name [list $rise_early $rise_late]
+      } elseif {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+        dict set arrivals $clock $corner $name [list $fall_early $fall_late]
+      } else {
+        error "flat timing: unparsed arrival at $name: $line"
+      }
+      dict set reached $name 1
+    }
+  }
+}
+set unclocked [lmap name [dict keys $sinks] { if {[dict exists $reached $name]} continue; set name }]
+puts "Clock pins: [dict size $sinks], [dict size $macro_pins] of macros, reached by no clock: [llength $unclocked]\
+  [lrange $unclocked 0 9]"
+
+# Earliest and latest insertion delay over a set of pins, and their spread
+proc insertion {times} {
+  if {![dict size $times]} {
+    return {0 n/a n/a n/a}
+  }
+  set early [tcl::mathfunc::min {*}[lmap {name pair} $times { lindex $pair 0 }]]
+  set late [tcl::mathfunc::max {*}[lmap {name pair} $times { lindex $pair 1 }]]
+  list [dict size $times] [format %.1f $early] [format %.1f $late] [format %.1f [expr {$late - $early}]]
+}
+
+# Launch against capture latency over the timed paths, with the pessimism credit and without the
+# uncertainty, which report_clock_skew adds in. The report prints the capture latency negated.
+proc path_skew {clock corner side} {
+  tee -variable text -quiet [list report_clock_skew -$side -clocks $clock -scenes $corner -digits 3]
+  set terms {}
+  foreach term [list "source latency" "target latency" "clock uncertainty" CRPR "$side skew"] {
+    if {![regexp "(?n)^ *(-?\[0-9.\]+) $term" $text -> value]} {
+      error "flat timing: no $term in the $side skew of $clock at $corner: $text"
+    }
+    lappend terms $value
+  }
+  lassign $terms launch capture uncertainty credit total
+  set skew [expr {$launch + $capture + $credit}]
+  if {abs($skew + $uncertainty - $total) > 0.01} {
+    error "flat timing: the $side skew of $clock at $corner does not add up: $text"
+  }
+  format %.1f $skew
+}
+
+proc copy_of {name} {
+  foreach copy $::copies {
+    if {[string match $copy/* $name]} {
+      return $copy
+    }
+  }
+  return ""
+}
+
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  foreach corner $corners {
+    if {![dict exists $arrivals $clock $corner]} {
+      error "flat timing: $clock reaches no register or macro clock pin at $corner"
+    }
+    set times [dict get $arrivals $clock $corner]
+    set top_times [dict filter $times script {name pair} { expr {[copy_of $name] eq ""} }]
+    set slice_times [dict filter $times script {name pair} { expr {[copy_of $name] ne ""} }]
+    puts [format "FLAT %s %s %s clock %s pins %d insertion %s %s skew %s top pins %d insertion %s %s skew %s\
+      slices pins %d insertion %s %s skew %s paths setup skew %s hold skew %s ps" \
+      $top $::env(MODE) $corner $clock {*}[insertion $times] {*}[insertion $top_times] {*}[insertion $slice_times] \
+      [path_skew $clock $corner setup] [path_skew $clock $corner hold]]
+
+    # Each copy's mean over its registers, from which the slice's port budgets count
+    foreach copy $copies {
+      set registers [dict filter $slice_times script {name pair} {
+        expr {[copy_of $name] eq $copy && ![dict exists $macro_pins $name]}
+      }]
+      if {![dict size $registers]} continue
+      set middles [lmap {name pair} $registers { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }]
+      puts [format "Mean arrival of %s at the %d registers of %s at %s: %.1f ps" $clock [dict size $registers] $copy $corner \
+        [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]]
+    }
+  }
 }
