@@ -190,7 +190,9 @@ proc copy_of {name} {
   return ""
 }
 
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+set means {}
+foreach clock $clock_names {
   foreach corner $corners {
     if {![dict exists $arrivals $clock $corner]} {
       error "flat timing: $clock reaches no register or macro clock pin at $corner"
@@ -210,8 +212,63 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       }]
       if {![dict size $registers]} continue
       set middles [lmap {name pair} $registers { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }]
-      puts [format "Mean arrival of %s at the %d registers of %s at %s: %.1f ps" $clock [dict size $registers] $copy $corner \
-        [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]]
+      dict set means $clock $corner $copy [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    }
+  }
+}
+
+# SLICE BOUNDARY
+# The slice's budgets give its inputs and outputs a -min delay of 0 from the mean arrival at its own
+# registers. Against that mean, each copy's earliest data arrival at its inputs (at the first cell
+# inside) and the latest hold requirement of the top at its outputs (at the driver inside).
+proc times_at {command corner pin side} {
+  tee -variable text -quiet [list $command -scene $corner -digits 3 $pin]
+  set times {}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) [\^v]\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock rise_min rise_max fall_min fall_max]} continue
+    foreach value [list [set rise_$side] [set fall_$side]] {
+      if {[string is double -strict $value]} {
+        lappend times $value
+      } elseif {$value ne "---"} {
+        error "flat timing: unparsed $command at [get_full_name $pin]: $line"
+      }
+    }
+  }
+  return $times
+}
+
+dict for {clock by_corner} $means {
+  dict for {corner by_copy} $by_corner {
+    dict for {copy mean} $by_copy {
+      set earliest {}
+      set latest {}
+      foreach pin [get_pins -of_objects [get_cells $copy]] {
+        set name [get_full_name $pin]
+        if {[file tail $name] in $clock_names} continue
+        set net [get_nets [string map {[ \\[ ] \\]} $name]]
+        if {[get_property $pin direction] eq "input"} {
+          foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            foreach time [times_at report_arrival $corner $load min] {
+              if {$earliest eq "" || $time < [lindex $earliest 0]} {
+                set earliest [list $time $name]
+              }
+            }
+          }
+        } else {
+          foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            foreach time [times_at report_required $corner $driver min] {
+              if {$latest eq "" || $time > [lindex $latest 0]} {
+                set latest [list $time $name]
+              }
+            }
+          }
+        }
+      }
+      if {$earliest eq "" || $latest eq ""} {
+        error "flat timing: no timed input or output of $copy at $corner"
+      }
+      puts [format "FLAT %s %s %s boundary %s %s mean %.1f earliest input %.1f at %s latest output hold requirement %.1f at %s ps" \
+        $top $::env(MODE) $corner $copy $clock $mean {*}$earliest {*}$latest]
     }
   }
 }
