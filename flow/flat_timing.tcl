@@ -211,8 +211,10 @@ foreach clock $clock_names {
         expr {[copy_of $name] eq $copy && ![dict exists $macro_pins $name]}
       }]
       if {![dict size $registers]} continue
-      set middles [lmap {name pair} $registers { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }]
-      dict set means $clock $corner $copy [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      set count [dict size $registers]
+      set early [expr {[tcl::mathop::+ {*}[lmap {name pair} $registers { lindex $pair 0 }]] / $count}]
+      set late [expr {[tcl::mathop::+ {*}[lmap {name pair} $registers { lindex $pair 1 }]] / $count}]
+      dict set means $clock $corner $copy [list [expr {($early + $late) / 2}] $early $late]
     }
   }
 }
@@ -220,7 +222,9 @@ foreach clock $clock_names {
 # SLICE BOUNDARY
 # The slice's budgets give its inputs and outputs a -min delay of 0 from the mean arrival at its own
 # registers. Against that mean, each copy's earliest data arrival at its inputs (at the first cell
-# inside) and the latest hold requirement of the top at its outputs (at the driver inside).
+# inside) and the latest hold requirement of the top at its outputs (at the driver inside). A hold check
+# takes the reference register's early arrival for an input and its late one for an output, so the
+# means of both are given too.
 proc times_at {command corner pin side} {
   tee -variable text -quiet [list $command -scene $corner -digits 3 $pin]
   set times {}
@@ -267,8 +271,8 @@ dict for {clock by_corner} $means {
       if {$earliest eq "" || $latest eq ""} {
         error "flat timing: no timed input or output of $copy at $corner"
       }
-      puts [format "FLAT %s %s %s boundary %s %s mean %.1f earliest input %.1f at %s latest output hold requirement %.1f at %s ps" \
-        $top $::env(MODE) $corner $copy $clock $mean {*}$earliest {*}$latest]
+      puts [format "FLAT %s %s %s boundary %s %s mean %.1f early %.1f late %.1f earliest input %.1f at %s\
+        latest output hold requirement %.1f at %s ps" $top $::env(MODE) $corner $copy $clock {*}$mean {*}$earliest {*}$latest]
     }
   }
 }
