@@ -246,9 +246,11 @@ dict for {clock by_corner} $means {
     dict for {copy mean} $by_copy {
       set earliest {}
       set latest {}
+      set boundary {input {} output {}}
       foreach pin [get_pins -of_objects [get_cells $copy]] {
         set name [get_full_name $pin]
         if {[file tail $name] in $clock_names} continue
+        dict lappend boundary [get_property $pin direction] $pin
         set net [get_nets [string map {[ \\[ ] \\]} $name]]
         if {[get_property $pin direction] eq "input"} {
           foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -271,8 +273,17 @@ dict for {clock by_corner} $means {
       if {$earliest eq "" || $latest eq ""} {
         error "flat timing: no timed input or output of $copy at $corner"
       }
+      set worst {}
+      foreach direction {input output} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -through [dict get $boundary $direction]] 0]
+        if {$path eq ""} {
+          error "flat timing: no hold path through the ${direction}s of $copy at $corner"
+        }
+        lappend worst [get_property $path slack]
+      }
       puts [format "FLAT %s %s %s boundary %s %s mean %.1f early %.1f late %.1f earliest input %.1f at %s\
-        latest output hold requirement %.1f at %s ps" $top $::env(MODE) $corner $copy $clock {*}$mean {*}$earliest {*}$latest]
+        latest output hold requirement %.1f at %s hold in %.1f out %.1f ps" $top $::env(MODE) $corner $copy $clock \
+        {*}$mean {*}$earliest {*}$latest {*}$worst]
     }
   }
 }
