@@ -201,6 +201,16 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - F3
+     - assembly
+     - 7d0c3d3
+     - flat timing of R3 and R4, with clock trees and slice boundary
+     - +51.7
+     - 0
+     - +2.2
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -233,6 +243,10 @@ slice passed, with a row for ``levels`` that was then stale, so the verdict
 was FAIL on that row. The row was removed in commit a7cec3e; the next whole
 run should end OPEN on the mutant bar alone.
 
+F3 read the same databases as F2 with the flat timing script of commit
+83fad38, which adds the clock figures and the slice boundary figures to
+``build/flat/timing.txt``. Its slacks equal F2's.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -246,3 +260,5 @@ n/r: not recorded by that run. Records:
 - ``reset_and_ports.rst``: S3 to S6, the reset bypass that synthesis built
   with a redundant term, and the port buffer that repair removed.
 - ``signoff_excerpts.rst``: the verdict lines and worst paths of S5 and S6.
+- ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
+  at the fast corner and the slice's budgets against the top.
