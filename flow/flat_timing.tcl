@@ -86,7 +86,7 @@ foreach corner $corners {
   checked_report ${prefix}_setup.rpt report_checks -path_delay max -corner $corner -group_path_count 20 \
     -fields {slew cap input fanout} -digits 1
   checked_report ${prefix}_hold.rpt report_checks -path_delay min -corner $corner -group_path_count 20 \
-    -fields {slew cap input fanout} -digits 1
+    -format full_clock_expanded -fields {slew cap input fanout} -digits 1
   puts [format "FLAT %s %s %s copies %d wns %.1f tns %.1f hold %.1f ps" $top $::env(MODE) $corner [llength $copies] \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 
@@ -106,4 +106,184 @@ foreach corner $corners {
     lappend slacks [get_property $path slack]
   }
   puts [format "FLAT %s %s %s registers to registers setup %.1f hold %.1f ps" $top $::env(MODE) $corner {*}$slacks]
+}
+
+# CLOCK TREES
+# Every register and macro clock pin of both levels, with the early and late arrival of each clock's
+# rising edge at each corner. A pin behind an inverting tree takes the edge that it sees. The times carry
+# the early and late derates, so a spread between pins includes them.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set macro_pins {}
+foreach lib $::env(FLAT_MACRO_LIB) {
+  set ref [file rootname [file tail $lib]]
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $ref" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter is_clock] {
+      dict set sinks [get_full_name $pin] $pin
+      dict set macro_pins [get_full_name $pin] 1
+    }
+  }
+}
+if {![dict size $macro_pins]} {
+  error "flat timing: no macro clock pin found"
+}
+
+set arrivals {}
+set reached {}
+foreach corner $corners {
+  dict for {name pin} $sinks {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    foreach line [split $text \n] {
+      if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock rise_early rise_late fall_early fall_late]} continue
+      if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+        dict set arrivals $clock $corner $name [list $rise_early $rise_late]
+      } elseif {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+        dict set arrivals $clock $corner $name [list $fall_early $fall_late]
+      } else {
+        error "flat timing: unparsed arrival at $name: $line"
+      }
+      dict set reached $name 1
+    }
+  }
+}
+set unclocked [lmap name [dict keys $sinks] { if {[dict exists $reached $name]} continue; set name }]
+puts "Clock pins: [dict size $sinks], [dict size $macro_pins] of macros, reached by no clock: [llength $unclocked]\
+  [lrange $unclocked 0 9]"
+
+# Earliest and latest insertion delay over a set of pins, and their spread
+proc insertion {times} {
+  if {![dict size $times]} {
+    return {0 n/a n/a n/a}
+  }
+  set early [tcl::mathfunc::min {*}[lmap {name pair} $times { lindex $pair 0 }]]
+  set late [tcl::mathfunc::max {*}[lmap {name pair} $times { lindex $pair 1 }]]
+  list [dict size $times] [format %.1f $early] [format %.1f $late] [format %.1f [expr {$late - $early}]]
+}
+
+# Launch against capture latency over the timed paths, with the pessimism credit and without the
+# uncertainty, which report_clock_skew adds in. The report prints the capture latency negated.
+proc path_skew {clock corner side} {
+  tee -variable text -quiet [list report_clock_skew -$side -clocks $clock -scenes $corner -digits 3]
+  set terms {}
+  foreach term [list "source latency" "target latency" "clock uncertainty" CRPR "$side skew"] {
+    if {![regexp "(?n)^ *(-?\[0-9.\]+) $term" $text -> value]} {
+      error "flat timing: no $term in the $side skew of $clock at $corner: $text"
+    }
+    lappend terms $value
+  }
+  lassign $terms launch capture uncertainty credit total
+  set skew [expr {$launch + $capture + $credit}]
+  if {abs($skew + $uncertainty - $total) > 0.01} {
+    error "flat timing: the $side skew of $clock at $corner does not add up: $text"
+  }
+  format %.1f $skew
+}
+
+proc copy_of {name} {
+  foreach copy $::copies {
+    if {[string match $copy/* $name]} {
+      return $copy
+    }
+  }
+  return ""
+}
+
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+set means {}
+foreach clock $clock_names {
+  foreach corner $corners {
+    if {![dict exists $arrivals $clock $corner]} {
+      error "flat timing: $clock reaches no register or macro clock pin at $corner"
+    }
+    set times [dict get $arrivals $clock $corner]
+    set top_times [dict filter $times script {name pair} { expr {[copy_of $name] eq ""} }]
+    set slice_times [dict filter $times script {name pair} { expr {[copy_of $name] ne ""} }]
+    puts [format "FLAT %s %s %s clock %s pins %d insertion %s %s skew %s top pins %d insertion %s %s skew %s\
+      slices pins %d insertion %s %s skew %s paths setup skew %s hold skew %s ps" \
+      $top $::env(MODE) $corner $clock {*}[insertion $times] {*}[insertion $top_times] {*}[insertion $slice_times] \
+      [path_skew $clock $corner setup] [path_skew $clock $corner hold]]
+
+    # Each copy's mean over its registers, from which the slice's port budgets count
+    foreach copy $copies {
+      set registers [dict filter $slice_times script {name pair} {
+        expr {[copy_of $name] eq $copy && ![dict exists $macro_pins $name]}
+      }]
+      if {![dict size $registers]} continue
+      set count [dict size $registers]
+      set early [expr {[tcl::mathop::+ {*}[lmap {name pair} $registers { lindex $pair 0 }]] / $count}]
+      set late [expr {[tcl::mathop::+ {*}[lmap {name pair} $registers { lindex $pair 1 }]] / $count}]
+      dict set means $clock $corner $copy [list [expr {($early + $late) / 2}] $early $late]
+    }
+  }
+}
+
+# SLICE BOUNDARY
+# The slice's budgets give its inputs and outputs a -min delay of 0 from the mean arrival at its own
+# registers. Against that mean, each copy's earliest data arrival at its inputs (at the first cell
+# inside) and the latest hold requirement of the top at its outputs (at the driver inside). A hold check
+# takes the reference register's early arrival for an input and its late one for an output, so the
+# means of both are given too.
+proc times_at {command corner pin side} {
+  tee -variable text -quiet [list $command -scene $corner -digits 3 $pin]
+  set times {}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) [\^v]\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock rise_min rise_max fall_min fall_max]} continue
+    foreach value [list [set rise_$side] [set fall_$side]] {
+      if {[string is double -strict $value]} {
+        lappend times $value
+      } elseif {$value ne "---"} {
+        error "flat timing: unparsed $command at [get_full_name $pin]: $line"
+      }
+    }
+  }
+  return $times
+}
+
+dict for {clock by_corner} $means {
+  dict for {corner by_copy} $by_corner {
+    dict for {copy mean} $by_copy {
+      set earliest {}
+      set latest {}
+      set boundary {input {} output {}}
+      foreach pin [get_pins -of_objects [get_cells $copy]] {
+        set name [get_full_name $pin]
+        if {[file tail $name] in $clock_names} continue
+        dict lappend boundary [get_property $pin direction] $pin
+        set net [get_nets [string map {[ \\[ ] \\]} $name]]
+        if {[get_property $pin direction] eq "input"} {
+          foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            foreach time [times_at report_arrival $corner $load min] {
+              if {$earliest eq "" || $time < [lindex $earliest 0]} {
+                set earliest [list $time $name]
+              }
+            }
+          }
+        } else {
+          foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            foreach time [times_at report_required $corner $driver min] {
+              if {$latest eq "" || $time > [lindex $latest 0]} {
+                set latest [list $time $name]
+              }
+            }
+          }
+        }
+      }
+      if {$earliest eq "" || $latest eq ""} {
+        error "flat timing: no timed input or output of $copy at $corner"
+      }
+      set worst {}
+      foreach direction {input output} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -through [dict get $boundary $direction]] 0]
+        if {$path eq ""} {
+          error "flat timing: no hold path through the ${direction}s of $copy at $corner"
+        }
+        lappend worst [get_property $path slack]
+      }
+      puts [format "FLAT %s %s %s boundary %s %s mean %.1f early %.1f late %.1f earliest input %.1f at %s\
+        latest output hold requirement %.1f at %s hold in %.1f out %.1f ps" $top $::env(MODE) $corner $copy $clock \
+        {*}$mean {*}$earliest {*}$latest {*}$worst]
+    }
+  }
 }

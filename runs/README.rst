@@ -211,6 +211,16 @@ estimate. Area is the die.
      - n/r
      - n/r
      - 12,517 and 100,541
+   * - F3
+     - assembly
+     - 7d0c3d3
+     - flat timing of R3 and R4, with clock trees and slice boundary
+     - +51.7
+     - 0
+     - +2.2
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -250,6 +260,10 @@ on the top (bench for the top's other goals). Lock, placement and goals passed
 at both levels: ``die_area_um2=12517`` and ``die_area_um2=1.0054e+05`` (the
 die 361.53 x 278.10 um, 100,541 um2).
 
+F3 read the same databases as F2 with the flat timing script of commit
+83fad38, which adds the clock figures and the slice boundary figures to
+``build/flat/timing.txt``. Its slacks equal F2's.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -263,3 +277,5 @@ n/r: not recorded by that run. Records:
 - ``reset_and_ports.rst``: S3 to S6, the reset bypass that synthesis built
   with a redundant term, and the port buffer that repair removed.
 - ``signoff_excerpts.rst``: the verdict lines and worst paths of S5 and S6.
+- ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
+  at the fast corner and the slice's budgets against the top.
