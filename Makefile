@@ -8,6 +8,7 @@ all: flow
 include tools/tools.mk
 include scripts/checks.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
 
