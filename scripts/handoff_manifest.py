@@ -102,8 +102,11 @@ def main():
         "VIEWS",
         "The timing models were written one corner a session from the flow's constraints of the top, in",
         "which test_mode and scan_en are free, without the driving cells on the inputs, since the top that",
-        "takes the block drives its pins itself. The constraints of each mode (func, bist, shift) source no",
-        "file: the port budgets count from a register clock pin chosen on the routed top, named in the file.",
+        "takes the block drives its pins itself. The models leave out the exceptions given with -to or",
+        "-through (the bounds and hold cuts between clk and pclk), so an arc that crosses between the",
+        "clocks can be tighter than the constraints. The constraints of each mode (func, bist, shift)",
+        "source no file: the port budgets count from a register clock pin chosen on the routed top, named",
+        "in the file. The area in the models is not the block's outline, which is the abstract's SIZE.",
     ]
 
     # PARASITICS
