@@ -148,7 +148,9 @@ proc apply_command {file command} {
       lappend ::lines "# the register nearest that mean at the slow and the fast corner, found on the routed top."
       lappend ::lines "set_propagated_clock \[all_clocks\]"
     } else {
+      lappend ::lines ""
       expand $path
+      lappend ::lines ""
     }
     return
   }
