@@ -593,3 +593,647 @@ a flop and takes each output into a flop.
      - out
      - 5
      - sticky fail bits: tag macros 0 to 3, PLRU macro
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Every request enters on the top's south
+edge, crosses the logic band to the south edge of one slice, climbs the slice
+to its macros and comes back the same way. Each level therefore keeps its
+pins on the edge that faces the next stage of that flow, and its macros where
+their pins face the logic that drives them.
+
+Layout figures below come from the routed databases of R3 (slice) and R4
+(top), built by the flow of commit 010b91c on RTL 7d0c3d3 (RTL d0eff8b
+synthesizes to the same netlists). We read them from the stage logs and the
+final DEF of each level unless a run is named.
+Utilization counts standard cells with taps, but without fill and decap,
+plus macros, over the core.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is a 1:2 tall rectangle at 54% utilization, with its core inset
+1.08 um (four rows) on every side. Scan replacement follows the floorplan, so
+the outline is sized from the synthesized netlist with every plain flop
+counted at the area of its scan twin (``DFFHQNx1`` to ``x3`` become
+``SDFHx1`` to ``x3``).
+
+- Scanned cell area 3,544.8 um2, macro area 2,896.7 um2 (four
+  16.72 x 42.00 um tag macros and one 14.63 x 6.00 um PLRU macro).
+- Core area needed: (3,544.8 + 2,896.7) / (0.54 - t) um2, where t is the
+  share of the core that the taps take.
+- For a die of W x 2W with a 1.08 um inset, the core is
+  (W - 2.16)(2W - 2.16) = 2W² - 6.48W + 4.67 um2, and W is rounded to a
+  multiple of 0.27 um.
+- A first pass at t = 0 gives W = 78.84 um. Its taps take 0.43% of the core.
+  The second pass gives W = 79.16 um, rounded to 293 x 0.27 = 79.11 um.
+
+The die is 79.11 x 158.22 um and the core 76.95 x 156.06 um (12,008.8 um2).
+The floorplan reads 54.07% with the taps at 0.43%. Placement then fills
+41.4% of the free rows with cells, at a placement density of 0.51.
+
+Slice macros
+~~~~~~~~~~~~
+
+The kit's SRAMs have all their signal pins on the west edge of the unrotated
+macro. The four tag macros stand in two columns of two against the west and
+east core edges in the northern part. The west column is mirrored (``MY``),
+so every tag macro's pins face the central spine, where the address, capture,
+ECC, compare and write-back logic sits. The PLRU macro sits in the spine
+against the north edge, centred, with its pins facing west. The pending
+table, the input registers and the output queues fill the full width of the
+southern part, next to the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 8 14
+
+   * - instance
+     - macro
+     - lower left, upper right (um)
+     - orient
+     - pins face
+   * - ``g_tag[0].u_tag.u_macro``
+     - ``fakeram_256x64``
+     - (1.080, 115.104), (17.800, 157.104)
+     - MY
+     - east
+   * - ``g_tag[1].u_tag.u_macro``
+     - ``fakeram_256x64``
+     - (1.080, 72.624), (17.800, 114.624)
+     - MY
+     - east
+   * - ``g_tag[2].u_tag.u_macro``
+     - ``fakeram_256x64``
+     - (61.310, 115.104), (78.030, 157.104)
+     - R0
+     - west
+   * - ``g_tag[3].u_tag.u_macro``
+     - ``fakeram_256x64``
+     - (61.310, 72.624), (78.030, 114.624)
+     - R0
+     - west
+   * - ``u_plru.u_macro``
+     - ``fakeram7_64x28``
+     - (32.240, 151.104), (46.870, 157.104)
+     - R0
+     - west
+
+The spine between the columns is 43.5 um wide. The two macros of a column
+stand 0.48 um (ten M4 tracks) apart. A macro pin lies 48 nm inside the macro
+edge, and the M4 obstruction of an abutting macro counts as wide metal,
+which needs 72 nm of spacing. Each position is asked one M4 track low,
+because macro placement moves each macro onto the tracks.
+
+Slice pins
+~~~~~~~~~~
+
+All 367 signal ports sit on the south edge, on M5, at least four tracks
+apart. At the default of two tracks the pins gathered at the two corners, and
+the top's wires into neighbouring slices overflowed the horizontal layers at
+the channel mouths. The order along the edge is set by the pin placer from
+the first placement. The same order holds in all four copies. In the routed
+slice it runs west to east as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - x (um)
+     - ports
+   * - 0.7 to 23.6
+     - host results (``hr_``), lookup inputs (``lk_``), ``lk_credit``, poison
+       clear (``pc_``), ECC pulses, ``idle``
+   * - 22.0 to 39.3
+     - BIST broadcast (``bist_``), ``init_start``, ``init_done``,
+       ``test_mode``, ``rst_n``, ``clk`` (38.75), ``scan_en``
+   * - 35.1 to 59.3
+     - device results (``dr_``), metadata channel (``mq_``), error injection
+       (``inj_``)
+   * - 55.4 to 66.8
+     - ``tracking_lost``, acknowledgements (``ack_``), refetch results
+       (``mr_``), delivery reports (``dv_``)
+   * - 58.3 to 78.3
+     - back-invalidates (``bi_``), ``proto_err``
+
+Host ports are thus at the slice's west end and back-invalidate ports at its
+east end, in the same sense as ``host_req_``, ``host_bi_`` and ``dev_`` on
+the top's south edge. Each chain's ``scan_in`` and ``scan_out`` sit at the
+middle of the strip of flops that the chain serves, so the 24 scan ports are
+spread along the whole edge. The release ports (``rl_``) are spread too.
+
+Top outline
+~~~~~~~~~~~
+
+The four slices stand in a row along the north edge with equal 10 um channels
+between them and half a channel at each end. The row sets the width, the die
+is 1.3 times as wide as it is tall, and the logic band takes the rest of the
+height along the south.
+
+- Row: 4 x 79.11 + 3 x 10 + 10 = 356.44 um, plus the 2 x 1.08 um inset,
+  358.60 um.
+- Height: 358.60 / 1.3 = 275.85 um, rounded up to a multiple of 2.7 um
+  (ten rows), 278.10 um.
+- Width: 1.3 x 278.10 = 361.53 um.
+
+The die is 361.53 x 278.10 um and the core 359.37 x 275.94 um. Each end gap
+is asked at 6.465 um. After the blocks are moved onto the tracks, the end
+gaps measure 6.504 and 6.444 um and the channels 9.978, 10.026 and 9.978 um.
+The slices' south edges lie at y = 118.752 um, so the band is 117.67 um tall
+(42,290 um2).
+
+Because the outline follows the slices, the band is sparse. The top's own
+cells take 9.0% of the free rows, so the placement density sits at its
+floor of 0.40, which keeps the band's logic together. With no floor the
+placer spread that logic over the whole core and missed setup by 134 ps
+(P3). A floor of 0.5 closed it (P4), but later packed the band under the
+middle slices, whose pin wires then overflowed the horizontal layers, so the
+floor was lowered to 0.40. Placement also pads every cell of the top by one site on each
+side, because the packed band overflowed M2 and M4 by a track or two.
+
+Channel width. The requirement allows at most 12 um and we took 10 um.
+Each micron of channel adds 4 um to the row and about 3.1 um to the height,
+so 10 um costs about 22,000 um2 of die against abutted slices. No signal
+needs a channel, because every slice pin is on the south edge. The routed top
+has no signal wire more than 2.3 um north of a slice's south edge, so the
+channels carry only the supply grid. What they buy is distance between the
+pin mouths of neighbouring slices, where the wires from the band turn
+into the pins. A narrower channel was not tried.
+
+Top macros
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 30 8 10
+
+   * - instance
+     - macro
+     - lower left, upper right (um)
+     - orient
+     - pins face
+   * - ``u_slice0``
+     - ``snoop_slice``
+     - (7.584, 118.752), (86.694, 276.972)
+     - R0
+     - south
+   * - ``u_slice1``
+     - ``snoop_slice``
+     - (96.672, 118.752), (175.782, 276.972)
+     - R0
+     - south
+   * - ``u_slice2``
+     - ``snoop_slice``
+     - (185.808, 118.752), (264.918, 276.972)
+     - R0
+     - south
+   * - ``u_slice3``
+     - ``snoop_slice``
+     - (274.896, 118.752), (354.006, 276.972)
+     - R0
+     - south
+   * - ``u_refetch_ram.g_rf64.u_macro``
+     - ``fakeregfile_64x64``
+     - (67.461, 11.088), (75.821, 39.088)
+     - MY
+     - east
+   * - ``u_spill_ram.g_rf128.u_macro``
+     - ``fakeregfile_128x64``
+     - (95.821, 11.088), (104.181, 44.688)
+     - R0
+     - west
+
+The slices stand against the north core edge with their pins facing the band,
+unrotated, so every copy sees the same supply grid. The two register
+files stand about 10 um above the south core edge, clear of the port
+registers, and centred between the stretches of the edge that hold
+``meta_req_`` and ``meta_rsp_``. Their pins face each other across a 20 um
+channel, where the metadata arbiter sits. In the routed top the in-flight
+table and the host input stage sit in the centre of the band (x 120 to 220
+um), the metadata control around the register files, and the APB registers
+and reset synchronizers near the west edge.
+
+Top pins
+~~~~~~~~
+
+The seven wide interfaces sit on the south edge in the neighbours' order,
+west to east. Each takes a stretch of the die width in proportion to its pin
+count, and the pin placer orders the bits within a stretch. South pins use
+M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 30 40
+
+   * - interface
+     - pins
+     - stretch (um)
+     - pins placed (um)
+   * - ``meta_req_``
+     - 50
+     - 0.00 to 57.02
+     - 54.29 to 56.98
+   * - ``host_req_``
+     - 66
+     - 57.02 to 132.29
+     - 126.10 to 132.24
+   * - ``meta_rsp_``
+     - 17
+     - 132.29 to 151.68
+     - 132.30 to 133.16
+   * - ``host_rsp_``
+     - 34
+     - 151.68 to 190.46
+     - 153.49 to 169.84
+   * - ``host_bi_``
+     - 66
+     - 190.46 to 265.73
+     - 219.18 to 248.75
+   * - ``dev_req_``
+     - 66
+     - 265.73 to 341.00
+     - 265.74 to 269.29
+   * - ``dev_rsp_``
+     - 18
+     - 341.00 to 361.53
+     - 341.00 to 341.90
+
+APB, clocks, resets and test sit on the west edge, on M4 and M6, within the
+stretch beside the band (y 0 to 118.75 um). ``pclk`` is at y = 47.7 um with
+the resets just below it, and ``clk`` at y = 71.6 um beside ``scan_en``. The
+top's own twelve chains have their ports at the middle of their strips
+along the band. The 48 slice chains come out at the north end of the stretch
+(y 111.5 to 118.7 um). No port sits on the north or east edge.
+
+Channels, blockages, taps and halos
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Soft placement blockages cover the three channels and both end gaps, from
+  the slices' south edge to the core top. Without them the placer filled the
+  channels with logic, whose wires overflowed the horizontal layers at the
+  channel mouths. The clock tree and repair may still place cells there. In
+  the routed top the channels hold only taps and fill.
+- Taps (``TAPCELL_ASAP7_75t_R``, also the endcap) stand every 25 um in every
+  row at both levels.
+- In the slice, rows stop 2.16 um from every macro on all sides. At the top
+  they stop 2.16 um beside every macro and 6.48 um (24 rows) below and above
+  it. The strip under each
+  slice is then free of cells, rails and their vias and leaves every
+  horizontal layer to the wires from the slice pins, which overflowed the
+  global route where the band's logic reached the slices.
+- The supply grids of the macros have a 2.16 um halo at both levels.
+- Routing uses M2 to M6 in the slice and M2 to M7 at the top. The global
+  route keeps back 25% of M2 and M3 and 15% of the layers above. Top signals
+  never cross a slice (none runs over one in the routed top).
+
+Power grid
+----------
+
+Both rails are one net each (``VDD``, ``VSS``) over the whole die, at 0.7 V
+at the typical corner. The slice grid ends in M6 straps that are its supply
+pins, and the top's M7 straps cross them.
+
+.. list-table:: Slice straps
+   :header-rows: 1
+   :widths: 12 12 14 14 12 12 24
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - row
+     -
+     - every row
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.35
+     - whole core
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 2.7
+     - 1.35
+     - whole core; 58 a rail, the supply pins
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 1.08
+     - 0.5
+     - over the PLRU macro
+
+The tag macros' supplies are M4 bars across each macro. The core's M5 straps
+pass over them and drop vias onto the bars. The PLRU macro has M5 straps of
+its own at 1.08 um, joined to the M6 straps. By the assumed macro power it
+draws 1 mW over 88 um2 against a tag macro's 3 mW over 702 um2, 2.7 times
+the density, and with the core's straps alone over it, it stayed the worst
+point of the slice.
+
+.. list-table:: Top straps
+   :header-rows: 1
+   :widths: 12 12 14 14 12 12 24
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - row
+     -
+     - every row of the band
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 1.35
+     - band
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 1.35
+     - band
+   * - M5, M6
+     - as above
+     - as above
+     - as above
+     - 2.7
+     - 0.5
+     - over the register files
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 2.7
+     - 2.7
+     - whole die, over the slices; 132 VDD, 133 VSS
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 12.5
+     - 5.0
+     - whole die; 22 a rail
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 25.0
+     - 5.0
+     - whole die; 15 a rail, the supply pins
+
+Slice to top. Each slice's 58 M6 pins a rail meet the 29 M7 straps of that
+rail that pass over the slice, with a via array at every crossing, so a slice
+is joined at 1,682 points a rail. M7 joins M8 and M9 above. The M6 to M7 and
+M8 to M9 arrays take wider cut pitches (0.078 and 0.114 um) than the
+generator's own, because the kit spaces those cuts further apart.
+
+Strap pitch. The pitches were set by the drop, one step at a time.
+
+- Slice: with M5 and M6 at 5.4 um, the first drop run of the slice (before
+  S2) read 1.28% against the slice's 0.5%, most of it at the PLRU macro.
+  At 2.7 um, with the PLRU macro's own M5 straps, S2 read 0.411%.
+- Top: with M7 at 10.8 um and M8 at 25 um, the flow's own estimate before S3
+  was 3.6% on VDD and 4.7% on VSS against 2.5%, worst at the register files
+  and in the south of the band, where no VSS bump stands within 25 um. M7
+  was made four times as dense and M8 twice, for 1.1% and 2.2% by the same
+  estimate. M9 kept its places, which the bumps follow.
+- The band's M5 and M6 stay at 5.4 um, because at 2.7 um their via stacks
+  down to the rails took the last horizontal tracks under the slices. Only
+  the register files, which draw more than the logic around them, get
+  2.7 um.
+
+Bumps. The top is fed at the chip's bumps, 50 um apart both ways for each
+rail over the whole die. The first VDD bump stands at (25, 25) um and the
+VSS bumps half a pitch off in both directions, from (50, 50) um. Each bump
+sits on the M9 strap of its rail nearest its place (x = 34.28 + 50k for VDD
+and 56.08 + 50k for VSS) and feeds it at five points 4 um apart across its
+16 um pad. That gives 35 bumps and 175 feed points a rail. The points are
+generated from the top's power grid DEF by ``scripts/bump_sources.py`` into
+``signoff/snoop_filter_bumps.toml``, which the sign-off configuration of the
+top includes. A slice is analysed on its own with ideal supplies at its 58
+M6 pin shapes a rail.
+
+Drop budget. The 3% static drop a rail is split 2.5% to the top and 0.5% to
+the slice, because the top carries the whole current from the bumps over
+M9, M8 and M7, while the slice carries only its own from pins 2.7 um apart.
+The two drops add, so ``make ir-sum`` adds the worst of each level a rail.
+The sum is pessimistic, because the two worst points are far apart. The
+slice's lies at its north edge, the top's in the south of the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 18 30 12
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst at
+     - run
+   * - slice
+     - 0.5%
+     - 0.315% (2.2 mV)
+     - 0.411% (2.87 mV)
+     - PLRU macro, (39.6, 154.2) um
+     - S5
+   * - top
+     - 2.5%
+     - 1.439% (10.1 mV)
+     - 2.126% (14.9 mV)
+     - refetch register file, (71.6, 25.0) um
+     - S6
+   * - sum
+     - 3%
+     - 1.754%
+     - 2.537%
+     -
+     - ``make ir-sum`` on S5 and S6
+
+The drops are static, at the typical corner, with the power of the workload
+run, 35.11 mW a slice (S5) and 166.7 mW for the whole top, every slice
+counted at its 35.11 mW (S6). The SRAM and register-file power is only what
+their Liberty and the assumed macro power give (3 mW for ``fakeram_256x64``,
+1 mW for ``fakeram7_64x28``, 2 mW for each register file), so all these
+drops are estimates. VSS is the worse rail at both levels and leaves 0.46%
+of the 3%.
+
+Clock structure
+---------------
+
+``clk`` enters on the west edge of the top and is the root of one tree for
+the top's registers, the two register files and the four slice clock pins.
+Each slice has a tree of its own from its ``clk`` pin on the south edge.
+``pclk`` enters on the west edge beside it and has a small tree of its own
+for the APB half of the register block. Clock wires use M4 to M6 in the slice
+and M4 to M7 at the top, and both trees are built for a skew of 25 ps. The
+tree stage prices clock wires at M5's resistance, because the platform's
+default of 51 ohm/um is far above that of the layers on which the tree runs
+(M5 has 19 ohm/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 40
+
+   * - tree
+     - sinks
+     - buffers
+     - levels
+     - note
+   * - slice ``clk``
+     - 5,177
+     - 213
+     - 5
+     - every register and macro 5 buffers deep
+   * - top ``clk``
+     - 5,569
+     - 337
+     - 5 to 11
+     - slice pins 5 deep, almost all registers 10 deep
+   * - top ``pclk``
+     - 64
+     - 9
+     - 3
+     - APB registers and their synchronizers
+
+Sink and buffer counts are those of the tree stage, and the levels were
+counted in the routed DEF of each level (R3, R4).
+
+Macro clocks. The tree builder would give the SRAMs and register files a
+tree of their own, clocked well ahead of the registers around them. Their
+clock pins are taken off before the tree is built, and afterwards each gets
+a copy of the nearest leaf buffer of its clock, fed from the net above that
+leaf. The macro is then clocked with the registers' polarity and at their
+time. The slice has five such copies and the top four (the read and write
+clocks of both register files).
+
+Slice insertion delay. A slice stays on the top's tree as a sink. Its timing
+view carries its own insertion delay as the clock tree path of its ``clk``
+pin (at the slow corner 199 to 302 ps, by input slew, minimum to maximum),
+and the tree builder balances that pin by it. The top's tree thus reaches
+each slice pin after 5 buffers and the top's own registers after 10, so a
+slice register, like a band register, sits 10 buffers from the ``clk``
+port. The assembly was timed flat with every slice copy's own routed netlist
+and parasitics (F2).
+
+Clock gates. The design has no clock gate. No RTL module instantiates one,
+and synthesis and the layout flow may not use the kit's ICG cells, so every
+flop is clocked free and holds its value through its own enable. The routed
+netlists of both levels hold no ICG cell.
+
+Lockup latches. A scan chain of the top keeps the flops of each clock
+together, so it passes between ``pclk`` and ``clk`` at most once. Where it
+does, a ``DLLx1`` latch on the launching clock, open while that clock is
+low, is inserted at the crossing. The routed top has five of them
+(``scan_lockup_0``, ``_2``, ``_5``, ``_6`` and ``_7``) near the APB
+registers, all on ``clk``, because each of those chains runs from ``clk``
+flops into ``pclk`` flops. The slice has one clock and none.
+
+APB crossing
+~~~~~~~~~~~~
+
+The register block has a ``pclk`` half (``u_apb_regs``) and a ``clk`` half
+(``u_core_regs``), joined by a request and acknowledge handshake. Paths
+between the two clocks are bounded at 1,000 ps in ``func`` and ``bist`` and
+5,000 ps in ``shift``, without clock latency, and have no hold check. A held
+word is sampled only under the synchronized handshake, at least one period
+of the sampling clock after it changes, so the bound lies below the faster
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - signals
+     - scheme
+     - crossing
+   * - ``u_apb_regs.xreq``, ``u_core_regs.xack``
+     - synchronizer
+     - request and acknowledge levels, each through a ``sync_2ff``
+   * - ``u_apb_regs.xaddr``, ``xwrite``, ``xwdata``
+     - qualified
+     - held in ``pclk`` flops while the core half acts on the synchronized
+       request
+   * - ``u_core_regs.read_held``
+     - qualified
+     - read data held in ``clk`` flops while the ``pclk`` half completes on
+       the synchronized acknowledge
+   * - ``rst_n``, ``presetn`` in ``func`` and ``bist``
+     - reset
+     - a ``reset_sync`` in every domain that each reset reaches
+       (``u_rst_core``, ``u_rst_core_apb``, ``u_rst_apb``,
+       ``u_rst_apb_core``)
+   * - ``rst_n``, ``presetn`` in ``shift``
+     - other
+     - ``test_mode`` passes both raw resets around their synchronizers and
+       the tester moves them away from the clock edges
+   * - ``u_apb_regs`` flops to ``scan_out``
+     - other
+     - a chain that ends on a ``pclk`` flop, read by the tester only in
+       ``shift``
+
+The four reset synchronizers sit together near the west edge (x about
+9 um, y 72 to 76 um).
+
+Hold margin
+~~~~~~~~~~~
+
+The hold repair at both levels aims at 10 ps of slack, on top of the 8 ps
+hold uncertainty of the constraints, at the slow and the fast corner. The
+margin covers what happens after each repair, the detailed route and the
+extraction at both levels and the flat assembly above them. The table gives the worst hold at the fast corner by
+stage. Timing figures rest on typical-only SRAM and register-file views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - stage
+     - slice (ps)
+     - top (ps)
+     - run
+   * - after the tree and its repair
+     - +10.1
+     - +10.2
+     - R3, R4
+   * - after global route and repair
+     - +12.3
+     - +11.2
+     - R3, R4
+   * - routed, final
+     - +10.4
+     - +4.7
+     - R3, R4
+   * - sign-off
+     - +11.0
+     - +5.9
+     - S5, S6
+   * - flat assembly
+     - n/a
+     - +2.2
+     - F2
+
+The slice keeps its margin, but routing took 6.5 ps of it at the top and the
+assembly another 2.5 ps, which leaves 2.2 ps. The margin must not be lowered,
+and every change to the top's layout must be followed by a new flat run.
