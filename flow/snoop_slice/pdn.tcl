@@ -26,9 +26,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# The PLRU macro draws two thirds of a tag macro's power (3.6 against 5.6 mW in the workload) over bars
-# a third as long, and with the core's straps over it alone it stayed the worst of the slice, 0.61%
-# down. M5 straps of its own, 1.08 um apart, join its bars to the M6 pins.
+# The PLRU macro draws two thirds of a tag macro's power (3.6 against 5.6 mW in the workload) through 9
+# supply bars against the tag macro's 56, and with the core's straps over it alone it stayed the worst of
+# the slice, 0.61% down. M5 straps of its own, 1.08 um apart, join its bars to the M6 pins.
 define_pdn_grid -name plru -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid plru -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid plru -layers {M4 M5}
