@@ -16,6 +16,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n and presetn are asynchronous. In mission mode each reaches only the
 # first stage of its two-flop synchronizers, and in test mode every flop
 # through the bypass.
+# The bound needs a start point, so each reset port gets an input delay of 0
+# against both clocks that it enters; the bound then replaces the period.
+set_input_delay 0 -clock clk [get_ports {rst_n presetn}]
+set_input_delay 0 -clock pclk -add_delay [get_ports {rst_n presetn}]
 # Bounded asynchronous reset inputs.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $reset_bound
 # No hold check against an asynchronous input.
