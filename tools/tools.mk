@@ -8,6 +8,11 @@ SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit -no_init
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
+# The same synthesis with every module kept and optimized across its borders, flattened with each gate
+# named by its module, for the top's cells by unit (make unit-cells).
+SYNTH_UNITS_SCRIPTS := tools/synth_units.tcl
+SYNTH_UNITS := gatesyn tools/synth_units.tcl
+
 # The netlist of global placement, scan chains and port buffers included, against the RTL.
 EQUIVALENCE_SCRIPTS := tools/equivalence.sh tools/drop_port.py
 EQUIVALENCE := tools/equivalence.sh
