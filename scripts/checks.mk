@@ -69,3 +69,24 @@ ir-sum:
 
 ir-sum-test:
 	python3 scripts/test_check_ir_sum.py
+
+# UNIT CELLS
+# The top's own cells by unit. SYNTH_UNITS, from tools/tools.mk, builds the
+# top again with gate names by module; the script fails unless that netlist
+# holds the cells and registers of build/snoop_filter/1_synth.v.
+.PHONY: unit-cells unit-cells-test
+
+build/snoop_filter/units/1_synth_units.v: build/snoop_filter/1_synth.v $(SYNTH_UNITS_SCRIPTS)
+	@test -n '$(SYNTH_UNITS)' || { echo "unit-cells: SYNTH_UNITS is not set"; exit 1; }
+	@mkdir -p build/snoop_filter/units
+	@echo "== snoop_filter synthesis named by unit"
+	@$(call level_env,snoop_filter) UNITS_DIR=build/snoop_filter/units $(SYNTH_UNITS) \
+	  > build/snoop_filter/units/synth.log 2>&1 || { tail -20 build/snoop_filter/units/synth.log; exit 1; }
+
+unit-cells: build/snoop_filter/units/1_synth_units.v
+	python3 scripts/unit_cells.py --netlist build/snoop_filter/1_synth.v --names $< --top snoop_filter \
+	  --block snoop_slice --macro 'fakeregfile_*' > build/snoop_filter/units/unit_cells.txt 2>&1; \
+	status=$$?; cat build/snoop_filter/units/unit_cells.txt; exit $$status
+
+unit-cells-test:
+	python3 scripts/test_unit_cells.py

@@ -59,6 +59,7 @@ step floorplan-check-test 5 python3 scripts/test_check_floorplan.py
 step scan-shift-test 10 make scan-shift-test
 step xcheck-test 10 make xcheck-test
 step ir-sum-test 5 make ir-sum-test
+step unit-cells-test 5 make unit-cells-test
 
 # UNKNOWNS AFTER RESET
 step xcheck 10 make xcheck
