@@ -26,6 +26,7 @@ RUNS = [
     ("missing", "good.v", "no_such_named.v", [], 2, [r"UNREADABLE .*no_such_named\.v: No such file"]),
     ("wrong_top", "good.v", "good_named.v", ["--top", "snoop_filter"], 2,
      [r"UNREADABLE .*good\.v:1: module top, where only snoop_filter is expected"]),
+    ("unnamed", "good.v", "good.v", [], 1, [r"UNIT CELLS FAIL: .*good\.v names no gate by its module"]),
     ("no_unit", "good.v", "no_unit_named.v", [], 1,
      [re.escape("FAIL u_mystery._7_ (AND2x2_ASAP7_75t_R): no unit for u_mystery"),
       "UNIT CELLS FAIL: 1 cells not attributed"]),

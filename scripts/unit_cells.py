@@ -255,6 +255,12 @@ def main():
 
     kinds = [kind_of(kind, args.block, args.macro) for kind, _, _ in twin]
     units = [unit_of(name) for _, name, _ in twin]
+
+    # A netlist without gate names would put every gate at the top level.
+    if not any(hierarchy(name) for (_, name, _), kind in zip(twin, kinds)
+               if kind not in ("registers", "block", "macro")):
+        print(f"UNIT CELLS FAIL: {args.names} names no gate by its module")
+        return 1
     faults = [f"{name} ({kind}): no unit for {hierarchy(name)}" for (kind, name, _), unit in zip(twin, units)
               if unit is None]
     faults += [f"{name}: cell {kind} is neither a kit cell, a block nor a macro" for (kind, name, _), category
