@@ -20,7 +20,8 @@ read_rtl -top $::env(DESIGN) {*}$rtl_options {*}$::env(RTL_FILES)
 
 # SETTINGS
 # As in synth.tcl, but every module is kept with optimization across its
-# borders, so the cells are those of the flat run and only their names differ.
+# borders. The cells should then be those of the flat run under other names,
+# which the count script checks before it counts.
 set_keep_hierarchy -all -across
 set_thread_count $::env(SYNTH_THREADS)
 set_register_policy keep
