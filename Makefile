@@ -19,8 +19,9 @@ ci:
 	bash scripts/ci_steps.sh
 
 # A whole sign-off run of each level, slice first, on the full flow's results, then the project's own
-# checks of the routed netlists, of both levels' drops together and of the placed floorplans. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+# checks of the routed netlists, of both levels' drops together, of the placed floorplans and of each
+# level's constraints at global placement. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -33,4 +34,5 @@ signoff: flow flat
 	$(MAKE) xcheck-routed || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) -k snoop_slice-checks snoop_filter-checks || status=1; \
 	exit $$status
