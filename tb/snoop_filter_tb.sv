@@ -1176,6 +1176,7 @@ module snoop_filter_tb;
     case_same_set_stream();
     case_park_race();
     case_retry_overflow();
+    case_retry_victims();
     case_meta_backpressure();
     case_pending_overflow();
     case_wide_tags();
@@ -2052,6 +2053,48 @@ module snoop_filter_tb;
     end
     settle();
     expect_counters("wide_tags");
+    close_case();
+  endtask
+
+  // Each set of retry_overflow holds its reread line in way 0 and its hit
+  // line in way 1. Six more misses fill ways 2 to 7, so the PLRU victim of
+  // the next miss is whichever of the two was touched first, which depends
+  // on whether the hit passed the read while the read waited for a retry.
+  task automatic case_retry_victims();
+    bit [33:0] victims[$];
+    bit [33:0] line;
+    bit [15:0] tag;
+    bit found;
+    case_begin("retry_victims");
+    clear_logs();
+    for (int i = 0; i < PENDING_DEPTH; i++)
+      if (model.tracked_state(make_line(0, 236 + i, 'h800 + i)) != 2'd1 ||
+          model.tracked_state(make_line(0, 236 + i, 'h810 + i)) != 2'd1)
+        fail($sformatf("bench: set %0d of slice 0 does not hold the lines of retry_overflow", 236 + i));
+    for (int i = 0; i < PENDING_DEPTH; i++)
+      for (int t = 0; t < 6; t++) expect_host(RD_SHARED, make_line(0, 236 + i, 'h880 + t), tag);
+    settle();
+
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      line = make_line(0, 236 + i, 'h886);
+      victims.push_back(model.line_of(0, 236 + i, model.set_victim(line)));
+      expect_host(RD_SHARED, line, tag);
+    end
+    wait_quiet();
+    foreach (victims[i]) begin
+      found = 1'b0;
+      foreach (meta_log[j]) begin
+        if (meta_log[j].data[47:46] == 2'd1 && meta_log[j].data[9:0] == victims[i][9:0]) begin
+          found = 1'b1;
+          if (meta_log[j].data[33:0] != victims[i])
+            fail($sformatf("set %0d: the miss spilled %s, the model expects %s", 236 + i,
+                           line_text(meta_log[j].data[33:0]), line_text(victims[i])));
+        end
+      end
+      if (!found) fail($sformatf("set %0d: the miss spilled nothing", 236 + i));
+    end
+    check_meta();
+    check_expectations_met();
     close_case();
   endtask
 
