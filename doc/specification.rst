@@ -175,9 +175,9 @@ parked behind it is replayed through the slice pipeline, as the same lookup.
 Lookups to one line are therefore served in the order that they reached the
 slice. A lookup that ends as a plain hit or a host grant takes no entry. A
 lookup that needs an entry when none is free, or a victim when none is
-eligible, is retried from a small retry buffer in the slice. The slice never
-drops a lookup and never stalls its pipeline after the tag read. Three rules
-keep it so:
+eligible, is retried from a retry buffer of eight lookups in the slice. The
+slice never drops a lookup and never stalls its pipeline after the tag read.
+Three rules keep it so:
 
 - A lookup whose match finds that the entry it would park behind has ended,
   or ends in the same cycle, is replayed at once instead of parking.
@@ -191,6 +191,13 @@ A device lookup that takes an entry, as a miss, a back-invalidate or a parked
 lookup, hands its line to the pending table. The slice then releases its
 in-flight entry at the top. A host lookup keeps its in-flight entry until its
 response transfers, parked or not.
+
+A host lookup touches the PLRU tree at its result, so a slice applies its
+touches in the order in which its host lookups end. That is also the order of
+its host results on ``hr_`` and of their responses on ``host_rsp_``. A lookup
+that parks or waits in the retry buffer touches the tree only when its replay
+or retry ends. Host lookups of its set that end in the meantime touch the tree
+first, whether they arrived before it or after.
 
 Head-of-line limit. A port stalls only at its input stage: for an in-flight
 match, for a full per-slice queue at the top, or for a full response path.

@@ -1961,6 +1961,30 @@ module snoop_filter_tb;
     close_case();
   endtask
 
+  // Host lookups whose order in their slice the bench cannot fix are given
+  // to the model once they have ended, in the order of their responses. That
+  // is the order in which the slice ended them and touched the PLRU.
+  function automatic void predict_in_response_order(bit [15:0] tags[$]);
+    snoop_ref::result_t result;
+    bit waiting[bit [15:0]];
+    bit [15:0] tag;
+    foreach (tags[i]) waiting[tags[i]] = 1'b1;
+    foreach (host_log[i]) begin
+      tag = host_log[i].data[29:14];
+      if (!waiting.exists(tag)) continue;
+      waiting.delete(tag);
+      result = model.host_lookup(host_log[i].op, host_log[i].line[33:0]);
+      foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+      if (host_log[i].data[31:30] != result.code || host_log[i].data[13:12] != result.prior ||
+          host_log[i].data[11] != result.hit || host_log[i].data[10] != result.corrected)
+        fail($sformatf("host tag %h op %0d line %s: code %0d prior %0d hit %0d corrected %0d, model %0d %0d %0d %0d",
+                       tag, host_log[i].op, line_text(host_log[i].line[33:0]), host_log[i].data[31:30],
+                       host_log[i].data[13:12], host_log[i].data[11], host_log[i].data[10],
+                       result.code, result.prior, result.hit, result.corrected));
+    end
+    foreach (waiting[t]) fail($sformatf("no response for host tag %h", t));
+  endfunction
+
   // The pending table of slice 0 is full of open back-invalidates. Host
   // reads of those lines must park and find no entry, so they wait in the
   // retry buffer, and host hits in the same sets and PLRU words follow each.
@@ -1971,8 +1995,8 @@ module snoop_filter_tb;
     bit [33:0] hit_lines[$];
     bit [15:0] tag;
     bit [15:0] parked_tags[$];
+    bit [15:0] served_tags[$];
     bit [13:0] device_tag;
-    snoop_ref::result_t result;
     case_begin("retry_overflow");
     clear_logs();
     for (int i = 0; i < PENDING_DEPTH; i++) begin
@@ -1987,18 +2011,17 @@ module snoop_filter_tb;
     foreach (held_lines[i]) wait_bi(held_lines[i], 3000, "back-invalidates that fill the pending table");
     for (int i = 0; i < PENDING_DEPTH; i++) begin
       parked_tags.push_back(host.request(RD_SHARED, {12'd0, held_lines[i]}));
-      expect_host(RD_SHARED, hit_lines[i], tag);
+      served_tags.push_back(parked_tags[i]);
+      served_tags.push_back(host.request(RD_SHARED, {12'd0, hit_lines[i]}));
     end
     tick(1000);
     foreach (parked_tags[i]) if (host_done(parked_tags[i])) fail("read of a line under back-invalidate answered early");
     host.hold_acks = 1'b0;
-    foreach (held_lines[i]) begin
-      model_update(held_lines[i]);
-      result = model.host_lookup(RD_SHARED, held_lines[i]);
-      foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
-      host_expect[parked_tags[i]] = result;
-    end
-    settle(20000);
+    foreach (held_lines[i]) model_update(held_lines[i]);
+    wait_quiet(20000);
+    predict_in_response_order(served_tags);
+    check_meta();
+    check_expectations_met();
     close_case();
   endtask
 
