@@ -51,7 +51,7 @@ step here. The cycles between them are the pipeline model's part.
      - 32
    * - pending entries per slice
      - 2
-     - 16 (8 to 24)
+     - 15 (8 to 24 allowed)
    * - host buffer, device buffer
      - 1, 1
      - 8, 2
