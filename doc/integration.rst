@@ -16,9 +16,13 @@ been removed.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. This list is what
-the target writes. The views were not yet built when this note was written,
-so no figure here was read from them.
+``make handoff`` writes the views into ``build/handoff/`` and reads each one
+back with the tool that uses it: the LEF and the timing models in the layout
+tool against the routed netlist's 524 ports, and each mode's constraints in
+the timer on the routed netlists of both levels with their parasitics, where
+a name that matches nothing or an unconstrained endpoint fails the target.
+``make handoff-test`` shows each read-back rejecting a broken copy. The
+figures below were read from the routed databases, not from the views.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +265,9 @@ pin:
      - 70 ps
 
 The skew between the ``clk`` port registers is 8.7 ps at SS (S8). The
-insertion delays across the hierarchy, from ``clk`` to the slice clock pins
-and inside each slice, are given in the Specification, section Clocks and
-resets.
+insertion delays across the hierarchy, from ``clk`` to every register and
+macro clock pin of the top and the slices, are given in the Specification,
+section Clock structure.
 
 Resets
 ------
@@ -424,5 +428,8 @@ Estimates and open items
   (0, 1, 3, 9, 16, 18, 23 and 25) need better tests.
 - Hold margins at the top are small. The worst is +5.9 ps at FF in sign-off
   (S8), at ``host_req_data[51]``, and +2.2 ps in the flat timing (F2).
-- The hand-off views are described here by what ``make handoff`` writes.
-  Their figures must be checked against ``MANIFEST`` once they are built.
+- The timing models leave out the exceptions written with ``-to`` or
+  ``-through`` (the bounds and hold cuts between ``clk`` and ``pclk``), so
+  an arc between the clocks can be tighter than the constraints. The kit has
+  one set of extraction rules, so the three parasitics files of a level come
+  from the same rules. ``MANIFEST`` says both.

@@ -1143,6 +1143,59 @@ slice register, like a band register, sits 10 buffers from the ``clk``
 port. The assembly was timed flat with every slice copy's own routed netlist
 and parasitics (F2).
 
+Insertion across the hierarchy. The flat timing reports the propagated
+arrival of each clock at every register and macro clock pin of the assembly,
+with the 5% derate, at both corners. The figures below come from run F4 (the
+layout of flow commit 3ef0c48) and are the same in ``func``, ``bist`` and
+``shift``. Path skew is the launch minus the capture latency on the worst
+setup and hold paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 16 16 16 16
+
+   * - clock
+     - corner
+     - pins
+     - all (ps)
+     - top (ps)
+     - slices (ps)
+     - path skew, setup / hold (ps)
+   * - ``clk``
+     - SS
+     - 26,297
+     - 407.2 to 511.6
+     - 417.6 to 511.6
+     - 407.2 to 500.6
+     - +70.3 / -69.3
+   * - ``clk``
+     - FF
+     - 26,297
+     - 228.7 to 287.7
+     - 228.7 to 284.0
+     - 231.7 to 287.7
+     - +34.4 / -36.1
+   * - ``pclk``
+     - SS
+     - 64
+     - 114.3 to 134.1
+     - 114.3 to 134.1
+     - none
+     - +7.8 / -7.8
+   * - ``pclk``
+     - FF
+     - 64
+     - 63.7 to 75.4
+     - 63.7 to 75.4
+     - none
+     - +5.2 / -4.6
+
+Of the 26,297 ``clk`` pins, 5,569 are the top's and 20,728 the slices'
+(5,182 a copy). The spread of 104 ps at SS holds the derate of both arrival
+edges, so the tree's own skew is smaller. The slice copies' mean arrivals
+lie between 443.4 and 450.7 ps at SS and 253.4 and 258.8 ps at FF, within
+6 ps of one another, which shows the balance through the slice's timing view.
+
 Clock gates. The design has no clock gate. No RTL module instantiates one,
 and synthesis and the layout flow may not use the kit's ICG cells, so every
 flop is clocked free and holds its value through its own enable. The routed
