@@ -221,6 +221,26 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - H1
+     - top
+     - d0eff8b
+     - hand-off views of flow 010b91c, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - F4
+     - assembly
+     - d0eff8b
+     - flat timing of flow 3ef0c48 (reset ports with an input delay)
+     - +74.3
+     - 0
+     - +1.5
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -264,6 +284,13 @@ F3 read the same databases as F2 with the flat timing script of commit
 83fad38, which adds the clock figures and the slice boundary figures to
 ``build/flat/timing.txt``. Its slacks equal F2's.
 
+H1 was the first ``make handoff``, which failed its constraint read-back on
+the four reset synchronizers' first stages (``handoff.rst``). F4 timed the
+layout after the fix, commit 3ef0c48, whose top was redone from the clock
+tree on. Setup at SS rose to +74.3 ps and the flat hold at FF fell to
++1.5 ps, on the same port path as in F3. Its clock figures are in the
+specification's clock structure.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -277,5 +304,8 @@ n/r: not recorded by that run. Records:
 - ``reset_and_ports.rst``: S3 to S6, the reset bypass that synthesis built
   with a redundant term, and the port buffer that repair removed.
 - ``signoff_excerpts.rst``: the verdict lines and worst paths of S5 and S6.
+- ``flat_hold.rst``: F3, the ten worst flat hold paths at FF and the slice
+  boundary against its budgets.
+- ``handoff.rst``: H1 and the reset ports without a start point.
 - ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
   at the fast corner and the slice's budgets against the top.
