@@ -451,6 +451,40 @@ its own comparator and sticky fail bit in its wrapper. When the march ends,
 and the slices initialize as after reset. ``BIST_FAIL`` then gives each
 macro's result.
 
+The length follows from the march and the registers on its way. The core
+half takes the start write at a ``clk`` edge, and ``dev_req_ready`` falls at
+the next edge. It is then low for exactly 2,830 ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycles
+     - what
+   * - 2,560
+     - the march, one operation a cycle
+   * - 8
+     - the drain: the test enable holds while the last reads pass the
+       broadcast registers at the slice boundary and at the macro, the macro,
+       the capture flop and the comparator, and the fail bits reach
+       ``BIST_FAIL``
+   * - 1
+     - the controller's end of the march, which sets ``bist_done``
+   * - 3
+     - the top's ``init_start`` pulse, the register at the slice boundary and
+       the slice's input register
+   * - 256
+     - the slices' initialization
+   * - 2
+     - ``init_done`` from the slice's output flop and from the top's capture
+       flop; the device port raises ``dev_req_ready`` at the edge that ends
+       the second
+
+``bist_done`` is set once the first three rows (2,569 cycles) have passed.
+A ``STATUS`` read that shows it adds the crossings of the start write and of
+the read, which depend on the phase of ``pclk``, so a time measured over APB
+only bounds the march from above.
+
 Scan
 ----
 

@@ -1180,6 +1180,9 @@ module snoop_filter_tb;
     case_meta_backpressure();
     case_pending_overflow();
     case_wide_tags();
+    case_park_every_entry();
+    case_inflight_one_free();
+    case_meta_queue_full();
   endtask
 
   // addresses outside the map and unaligned ones end with pslverr
@@ -2435,6 +2438,7 @@ module snoop_filter_tb;
 
     meta_seq_known = 1'b0;
     write_edge = cycle;
+    watch_bist_ready();
     reg_write(REG_CONTROL, 32'h1);
     bist_window = 1'b1;
     model.bist_done();
@@ -2486,6 +2490,7 @@ module snoop_filter_tb;
         fail("device request accepted before the initialization after BIST could have ended");
     end
     if (host.credits != 8) fail($sformatf("host holds %0d credits after BIST, expected 8", host.credits));
+    check_bist_ready();
     case_end();
 
     case_begin("traffic_after_bist");
@@ -2610,6 +2615,7 @@ module snoop_filter_tb;
     host_op(RD_SHARED, make_line(2, 30, 'hC40));
     expect_counters("slice 2 macro 3");
     case_end();
+    case_ecc_every_bit();
   endtask
 
   // RANDOM
@@ -2915,6 +2921,7 @@ module snoop_filter_tb;
     start_up(50.0);
     expect_status_bit(STATUS_TRACKING_LOST, 1'b1, "tracking_lost after the first reset");
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the first reset");
+    expect_reset_registers("after the first reset");
     clear_tracking_lost();
     host_op(RD_SHARED, make_line(0, 3, 'hE00));
     device_op(DEV_READ, make_line(0, 3, 'hE00));
@@ -2924,11 +2931,366 @@ module snoop_filter_tb;
     held = make_line(3, 33, 'hE10);
     host_op(RD_OWN, held);
     reset_mid_traffic(1'b1, 1'b1, held, make_line(0, 34, 'hE11));
+    expect_reset_registers("after both resets in mid-traffic");
     case_end();
 
     case_begin("both_resets_sweep");
     sweep_resets(1'b1, 1'b1);
     case_end();
+  endtask
+
+  // CASES FOR THE MUTANT SURVIVORS
+  // Each case below exercises a rule of the specification that no case
+  // above reached everywhere: every pending entry of every slice, the
+  // in-flight table with one entry free, a full metadata channel in every
+  // slice, a single-bit error at every bit of every way, the exact length of
+  // BIST and the read data of the APB slave between transfers.
+
+  // A lookup is parked in every entry of the pending table of every slice.
+  // First eight back-invalidates are held open and seven host reads park
+  // behind them. Then eight device misses wait for their refetches while
+  // seven back-invalidates are opened; the misses end, and seven host reads
+  // and a device read park in the entries that the misses freed. Every
+  // parked lookup must be replayed after the update, in arrival order.
+  task automatic case_park_every_entry();
+    bit [33:0] held[$];
+    bit [33:0] filler;
+    bit [15:0] tag;
+    bit [15:0] parked[$];
+    bit [13:0] device_tag;
+    bit [13:0] filler_tags[$];
+    bit [13:0] parked_device;
+    snoop_ref::result_t result;
+    case_begin("park_every_entry");
+    for (int s = 0; s < 4; s++) begin
+      // round 1: back-invalidates first, parked lookups behind them
+      clear_logs();
+      held.delete();
+      parked.delete();
+      for (int i = 0; i < 8; i++) begin
+        held.push_back(make_line(s, 40 + i, 'h1000 + i));
+        expect_host(RD_OWN, held[i], tag);
+      end
+      settle();
+      host.hold_acks = 1'b1;
+      foreach (held[i]) expect_device(DEV_WRITE, held[i], device_tag, 0, 1'b0);
+      foreach (held[i]) wait_bi(held[i], 2000, "back-invalidates held open");
+      for (int i = 0; i < 7; i++) parked.push_back(host.request(RD_SHARED, {12'd0, held[i]}));
+      tick(80);
+      foreach (parked[i])
+        if (host_done(parked[i])) fail($sformatf("slice %0d: read of a line under back-invalidate answered early", s));
+      foreach (held[i]) begin
+        model_update(held[i]);
+        if (i < 7) begin
+          result = model.host_lookup(RD_SHARED, held[i]);
+          foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+          host_expect[parked[i]] = result;
+        end
+      end
+      host.hold_acks = 1'b0;
+      settle(4000);
+      if (!all_quiet()) begin
+        fail($sformatf("slice %0d: lookups parked behind back-invalidates never answered", s));
+        recover();
+      end
+
+      // round 2: the lookups park in the entries that device misses freed
+      clear_logs();
+      held.delete();
+      parked.delete();
+      filler_tags.delete();
+      for (int i = 0; i < 7; i++) begin
+        held.push_back(make_line(s, 48 + i, 'h1010 + i));
+        expect_host(RD_OWN, held[i], tag);
+      end
+      settle();
+      meta_req_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        filler = make_line(s, 56 + i, 'h1020 + i);
+        expect_device(DEV_READ, filler, device_tag);
+        filler_tags.push_back(device_tag);
+      end
+      while (device.queue.size() != 0 || device.driving) tick();
+      tick(40);
+      host.hold_acks = 1'b1;
+      foreach (held[i]) expect_device(DEV_WRITE, held[i], device_tag, 0, 1'b0);
+      foreach (held[i]) wait_bi(held[i], 2000, "back-invalidates behind the device misses");
+      meta_req_hold = 1'b0;
+      foreach (filler_tags[i]) wait_device(filler_tags[i], 2000, "device misses waiting for their refetch");
+      tick(10);
+      for (int i = 0; i < 7; i++) parked.push_back(host.request(RD_SHARED, {12'd0, held[i]}));
+      tick(10);
+      parked_device = device.request(DEV_READ, {14'd0, held[0]});
+      tick(80);
+      foreach (parked[i])
+        if (host_done(parked[i])) fail($sformatf("slice %0d: read of a line under back-invalidate answered early", s));
+      if (device_done(parked_device)) fail($sformatf("slice %0d: device read parked behind a host read answered early", s));
+      foreach (held[i]) begin
+        model_update(held[i]);
+        result = model.host_lookup(RD_SHARED, held[i]);
+        foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+        host_expect[parked[i]] = result;
+        if (i == 0) begin
+          result = model.device_lookup(DEV_READ, held[0]);
+          foreach (model.meta_out[j]) expected_meta.push_back(model.meta_out[j]);
+          device_expect[parked_device] = result;
+        end
+      end
+      host.hold_acks = 1'b0;
+      settle(4000);
+      if (!all_quiet()) begin
+        fail($sformatf("slice %0d: lookups parked in freed entries never answered", s));
+        recover();
+      end else if (!(host_response_edge(parked[0]) < device_response_edge(parked_device))) begin
+        fail($sformatf("slice %0d: parked lookups of one line not replayed in arrival order", s));
+      end
+    end
+    close_case();
+  endtask
+
+  // The in-flight table is filled with host and device lookups whose
+  // responses are held, so that no entry is freed, leaving one or two
+  // entries free. Then both heads offer requests in the same cycle: exactly
+  // as many may allocate as entries are free, and the rest stall. The split
+  // between the ports moves over every position. Host allocations show as
+  // returned credits; a stalled device head leaves exactly two requests in
+  // the device buffer, so each device allocation shows as one more request
+  // accepted.
+  task automatic case_inflight_one_free();
+    bit [33:0] host_lines[$];
+    bit [33:0] device_lines[$];
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    longint credit_base;
+    longint device_base;
+    int host_taken;
+    int device_taken;
+    int waited;
+    int device_fill;
+    case_begin("inflight_one_free");
+    clear_logs();
+    for (int i = 0; i < 36; i++) begin
+      host_lines.push_back(make_line(i % 4, 72 + i / 4, 'h1100 + i));
+      device_lines.push_back(make_line(i % 4, 81 + i / 4, 'h1140 + i));
+      expect_host(RD_SHARED, host_lines[i], tag);
+      expect_host(RD_SHARED, device_lines[i], tag);
+    end
+    settle();
+    for (int spare = 1; spare <= 2; spare++) begin
+      for (int fill = 0; fill <= 32 - spare; fill++) begin
+        clear_logs();
+        device_fill = 32 - spare - fill;
+        host_rsp_hold = 1'b1;
+        dev_rsp_hold = 1'b1;
+        credit_base = host.credits_returned;
+        device_base = device_requests;
+        for (int i = 0; i < fill; i++) expect_host(RD_SHARED, host_lines[i], tag);
+        waited = 0;
+        while (host.credits_returned < credit_base + longint'(fill) && waited < 1000) begin
+          tick();
+          waited++;
+        end
+        for (int i = 0; i < device_fill; i++) expect_device(DEV_READ, device_lines[i], device_tag);
+        while (device_requests < device_base + longint'(device_fill) && waited < 2000) begin
+          tick();
+          waited++;
+        end
+        if (waited >= 2000) fail($sformatf("%0d host and %0d device lookups did not all enter the table", fill, device_fill));
+        tick(20);
+        // both heads at once on the last free entries
+        credit_base = host.credits_returned;
+        device_base = device_requests;
+        for (int i = 0; i < spare + 2; i++) expect_host(RD_SHARED, host_lines[fill + i], tag);
+        for (int i = 0; i < spare + 3; i++) expect_device(DEV_READ, device_lines[device_fill + i], device_tag);
+        tick(100);
+        host_taken = int'(host.credits_returned - credit_base);
+        device_taken = int'(device_requests - device_base) - 2;
+        if (host_taken < 0 || device_taken < 0 || host_taken + device_taken != spare)
+          fail($sformatf("%0d host and %0d device lookups held: %0d host and %0d device requests allocated the %0d free entries",
+                         fill, device_fill, host_taken, device_taken, spare));
+        host_rsp_hold = 1'b0;
+        dev_rsp_hold = 1'b0;
+        settle(4000);
+        if (!all_quiet()) recover();
+      end
+    end
+    close_case();
+  endtask
+
+  // The metadata port is held while host Evicts miss on every slice in turn
+  // and host misses spill victims that the host then evicts, until the
+  // spill queue and each slice's metadata channel are full and the host port
+  // stalls. Once released, every spill and clear must follow, a line's in
+  // the order sent, and nothing may be lost or repeated.
+  task automatic case_meta_queue_full();
+    bit [15:0] tag;
+    bit [33:0] victim;
+    int answered;
+    int still;
+    int waited;
+    case_begin("meta_queue_full");
+    clear_logs();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 8; t++) expect_host(RD_OWN, make_line(s, 90, 'h1200 + t), tag);
+    settle();
+    meta_req_hold = 1'b1;
+    for (int i = 0; i < 200; i++) expect_host(EVICT, make_line(i % 4, 91 + (i / 4) % 8, 'h1300 + i), tag);
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        expect_host((round % 2 == 0) ? RD_OWN : RD_SHARED, make_line(s, 90, 'h1208 + round), tag);
+        if (model.meta_out.size() != 1) begin
+          fail("bench: a miss in a full set spilled no victim in the model");
+        end else begin
+          victim = model.meta_out[0].line;
+          expect_host(EVICT, victim, tag);
+        end
+      end
+    end
+    // wait until the back-pressure has stopped the host port
+    answered = host_log.size();
+    still = 0;
+    waited = 0;
+    while (still < 200 && waited < 6000) begin
+      tick();
+      waited++;
+      if (host_log.size() != answered) begin
+        answered = host_log.size();
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    note($sformatf("meta_queue_full: %0d of %0d host requests answered while the metadata port was held",
+                   answered, 232));
+    if (host.queue.size() == 0 && host.outstanding.size() == 0)
+      fail("bench: holding the metadata port never held the host port back");
+    meta_req_hold = 1'b0;
+    settle(20000);
+    close_case();
+  endtask
+
+  // ERROR INJECTION AT EVERY BIT
+  // Arms ERR_INJECT without reading it back.
+  task automatic inject_now(int slice, int macro, bit double_error, int bit_a, int bit_b);
+    reg_write(REG_ERR_INJECT, {14'd0, 6'(bit_b), 6'(bit_a), 2'(macro), 2'(slice), double_error, 1'b1});
+    model.arm_injection(2'(slice), 2'(macro), double_error, 6'(bit_a), 6'(bit_b));
+  endtask
+
+  // One set of every slice holds a line in each way. For every macro and
+  // every bit position k, a double injection flips bit k of both ways of
+  // the word on a state change of one of its lines, and a read of that line
+  // must hit, report the correction and count two. The way written
+  // alternates, so the next state change finds the partner way corrected,
+  // and a last pair of reads checks both. Every way word bit is flipped
+  // once in every way of every slice.
+  task automatic case_ecc_every_bit();
+    bit [33:0] ways[8];
+    bit [15:0] tag;
+    bit [15:0] last;
+    int written;
+    case_begin("ecc_every_bit");
+    clear_logs();
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 8; w++) begin
+        ways[w] = make_line(s, 44, 'h1500 + w);
+        expect_host(RD_SHARED, ways[w], tag);
+      end
+      settle();
+      for (int w = 0; w < 8; w++)
+        if (model.tracked_way(ways[w]) != w) fail($sformatf("bench: line %0d of slice %0d not in way %0d", w, s, w));
+      for (int m = 0; m < 4; m++) begin
+        for (int k = 0; k < 32; k++) begin
+          written = 2 * m + (k % 2);
+          inject_now(s, m, 1'b1, k, 32 + k);
+          expect_host(RD_OWN, ways[written], tag);
+          expect_host(RD_SHARED, ways[written], last);
+          wait_host(last, 400, $sformatf("read after bit %0d of macro %0d of slice %0d", k, m, s));
+        end
+        expect_host(RD_SHARED, ways[2 * m], tag);
+        expect_host(RD_SHARED, ways[2 * m + 1], last);
+        wait_host(last, 400, "reads of both ways after the injections");
+      end
+      settle();
+      expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT arm after the last injection");
+      expect_counters($sformatf("every bit of slice %0d", s));
+    end
+    close_case();
+  endtask
+
+  // BIST LENGTH AT THE DEVICE PORT
+  // dev_req_ready falls at the edge after the core half takes the BIST
+  // start and rises at the edge at which initialization after BIST ends;
+  // the specification gives the number of clk cycles in between.
+  localparam longint BIST_READY_LOW_CYCLES = 2830;
+  bit     bist_ready_watch = 1'b0;
+  bit     bist_ready_fell = 1'b0;
+  longint bist_ready_count = 0;
+  longint bist_ready_low = -1;
+
+  always @(posedge clk) begin
+    if (bist_ready_watch) begin
+      if (!dev_req_ready) begin
+        bist_ready_fell = 1'b1;
+        bist_ready_count++;
+      end else if (bist_ready_fell) begin
+        bist_ready_low = bist_ready_count;
+        bist_ready_watch = 1'b0;
+      end
+    end
+  end
+
+  function automatic void watch_bist_ready();
+    if (!dev_req_ready) fail("bench: dev_req_ready low before the BIST start");
+    bist_ready_fell = 1'b0;
+    bist_ready_count = 0;
+    bist_ready_low = -1;
+    bist_ready_watch = 1'b1;
+  endfunction
+
+  function automatic void check_bist_ready();
+    $display("BIST held dev_req_ready low for %0d cycles; the specification gives %0d", bist_ready_low,
+             BIST_READY_LOW_CYCLES);
+    if (bist_ready_low != BIST_READY_LOW_CYCLES)
+      fail($sformatf("dev_req_ready low for %0d cycles over BIST, specified %0d", bist_ready_low, BIST_READY_LOW_CYCLES));
+    bist_ready_watch = 1'b0;
+  endfunction
+
+  // APB READ DATA
+  // apb_prdata is 0 from presetn until the first transfer completes and
+  // changes only in a cycle in which apb_pready is high.
+  bit [31:0] prdata_held = '0;
+  bit        prdata_checked = 1'b0;
+  int        presetn_edges = 0;
+
+  always @(posedge pclk) begin
+    if (bench_ready && !finished) begin
+      if (!presetn) begin
+        presetn_edges++;
+        prdata_checked = 1'b0;
+      end else begin
+        if (!prdata_checked && presetn_edges >= 3) begin
+          if (apb_prdata !== 32'd0) fail($sformatf("apb_prdata %h after presetn, specified 0", apb_prdata));
+          prdata_checked = 1'b1;
+          prdata_held = 32'd0;
+        end else if (prdata_checked) begin
+          if (apb_pready) prdata_held = apb_prdata;
+          else if (apb_prdata !== prdata_held)
+            fail($sformatf("apb_prdata changed from %h to %h outside a transfer", prdata_held, apb_prdata));
+        end
+        presetn_edges = 0;
+      end
+    end
+  end
+
+  // Every software-visible register at its reset value.
+  task automatic expect_reset_registers(string what);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+    expect_register(REG_STATUS, 32'h7F, 32'h9, {what, ": STATUS"});
+    expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, {what, ": CONTROL"});
+    expect_register(REG_BIST_FAIL, 32'h003F_FFFF, 32'h0, {what, ": BIST_FAIL"});
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'h0, {what, ": ECC_CORRECTED"});
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'h0, {what, ": ECC_UNCORRECTABLE"});
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h0, {what, ": ERR_INJECT arm"});
   endtask
 
   // MAIN
