@@ -127,8 +127,10 @@ bit 21 the refetch queue (``u_refetch_ram.g_rf64.u_macro``,
      - S7, S8
 
 The bench count includes the APB accesses on both ends, so it bounds the
-march from above. The count from the march itself is derived in the
-Specification, section Memory BIST.
+march from above. The exact length is derived in the Specification, section
+Memory BIST: ``dev_req_ready`` is low for 2,830 ``clk`` cycles from the edge
+after the start write to the end of the initialization that follows the
+march, and the bench checks that count exactly in ``+test=bist``.
 
 Scan
 ----
