@@ -21,14 +21,16 @@ ci:
 # A whole sign-off run of each level, slice first, on the full flow's results, then the project's own
 # checks of the routed netlists, of both levels' drops together, of the placed floorplans and of each
 # level's constraints at global placement. Every step runs, and the target fails if any of them
-# failed. SIGNOFF_FLAGS=--release applies the release bars.
+# failed. SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with
+# runs/signoff.csv instead of writing it.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD := $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
 signoff: flow flat
 	status=0; \
-	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/snoop_slice || status=1; \
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/snoop_filter || status=1; \
+	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/snoop_slice || status=1; \
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/snoop_filter || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-routed || status=1; \

@@ -410,10 +410,10 @@ reached through a handshake crossing, so their accesses take several
 ``pclk`` cycles. While the core domain is in reset, an access to a ``core``
 register completes at once with ``apb_pslverr`` and a read returns 0.
 
-``apb_prdata`` changes only at a ``pclk`` edge that raises ``apb_pready``.
-Between transfers it holds the value of the last completed one, and from
-``presetn`` until the first transfer completes it is 0. Software reads it
-only in a read's completing cycle.
+``presetn`` sets ``apb_prdata`` to 0. Otherwise it changes only at a
+``pclk`` edge that raises ``apb_pready``, so between transfers it holds the
+value of the last completed one, or 0 if none has completed since
+``presetn``. Software reads it only in a read's completing cycle.
 
 .. list-table::
    :header-rows: 1

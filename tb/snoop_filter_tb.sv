@@ -2942,7 +2942,7 @@ module snoop_filter_tb;
   // CASES FOR THE MUTANT SURVIVORS
   // Each case below exercises a rule of the specification that no case
   // above reached everywhere: every pending entry of every slice, the
-  // in-flight table with one entry free, a full metadata channel in every
+  // in-flight table with one or two entries free, a full metadata channel in every
   // slice, a single-bit error at every bit of every way, the exact length of
   // BIST and the read data of the APB slave between transfers.
 
