@@ -114,7 +114,7 @@ stamp = flow/stamp.py $@ --text '$(call level_env,$*) $(kit_settings)' $(filter-
 FORCE:
 
 # SYNTHESIS
-build/%/stamps/synth: $$($$*_RTL) $$($$*_SDC) $$(call mode_sdcs,$$*) $$(call macro_libs,$$*,slow) \
+build/%/stamps/synth: $$($$*_RTL) $$(call level_sdcs,$$*) $$(call macro_libs,$$*,slow) \
     $(SYNTH_SCRIPTS) FORCE
 	@$(stamp)
 build/%/1_synth.v: build/%/stamps/synth
