@@ -241,6 +241,26 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - S9
+     - slice
+     - d0eff8b
+     - closing run on cb7f495, clean checkout, whole sign-off, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - F5
+     - assembly
+     - d0eff8b
+     - closing run on cb7f495, flat timing
+     - +74.3
+     - 0
+     - -2.3
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
