@@ -1179,9 +1179,9 @@ and parasitics (F2).
 
 Insertion across the hierarchy. The flat timing reports the propagated
 arrival of each clock at every register and macro clock pin of the assembly,
-with the 5% derate, at both corners. The figures below come from run F4 (the
-layout of flow commit 3ef0c48) and are the same in ``func``, ``bist`` and
-``shift``. Path skew is the launch minus the capture latency on the worst
+with the 5% derate, at both corners. The figures below come from run F5 (the
+closing run's layout, commit cb7f495) and are the same in ``func``, ``bist``
+and ``shift``. Path skew is the launch minus the capture latency on the worst
 setup and hold paths.
 
 .. list-table::
@@ -1198,36 +1198,36 @@ setup and hold paths.
    * - ``clk``
      - SS
      - 26,297
-     - 407.2 to 511.6
-     - 417.6 to 511.6
-     - 407.2 to 500.6
-     - +70.3 / -69.3
+     - 432.3 to 535.4
+     - 435.6 to 535.4
+     - 432.3 to 524.5
+     - +71.9 / -70.6
    * - ``clk``
      - FF
      - 26,297
-     - 228.7 to 287.7
-     - 228.7 to 284.0
-     - 231.7 to 287.7
-     - +34.4 / -36.1
+     - 241.6 to 307.5
+     - 241.6 to 307.5
+     - 242.7 to 300.2
+     - +47.5 / -47.3
    * - ``pclk``
      - SS
      - 64
-     - 114.3 to 134.1
-     - 114.3 to 134.1
+     - 107.9 to 126.4
+     - 107.9 to 126.4
      - none
-     - +7.8 / -7.8
+     - +6.8 / -6.2
    * - ``pclk``
      - FF
      - 64
-     - 63.7 to 75.4
-     - 63.7 to 75.4
+     - 60.4 to 71.1
+     - 60.4 to 71.1
      - none
-     - +5.2 / -4.6
+     - +4.5 / -3.8
 
 Of the 26,297 ``clk`` pins, 5,569 are the top's and 20,728 the slices'
-(5,182 a copy). The spread of 104 ps at SS holds the derate of both arrival
+(5,182 a copy). The spread of 103 ps at SS holds the derate of both arrival
 edges, so the tree's own skew is smaller. The slice copies' mean arrivals
-lie between 443.4 and 450.7 ps at SS and 253.4 and 258.8 ps at FF, within
+lie between 469.5 and 473.8 ps at SS and 265.1 and 270.9 ps at FF, within
 6 ps of one another, which shows the balance through the slice's timing view.
 
 Clock gates. The design has no clock gate. No RTL module instantiates one,
