@@ -309,7 +309,12 @@ the four reset synchronizers' first stages (``handoff.rst``). F4 timed the
 layout after the fix, commit 3ef0c48, whose top was redone from the clock
 tree on. Setup at SS rose to +74.3 ps and the flat hold at FF fell to
 +1.5 ps, on the same port path as in F3. Its clock figures are in the
-specification's clock structure.
+specification's clock structure. F4 and H1 read a top that had not been
+synthesized again after that commit, since the synthesis stamp missed the
+sourced constraints (``closing.rst``).
+
+S9, S10 and F5 are the closing run, one ``make signoff`` on commit cb7f495
+from a clean checkout (``closing.rst``).
 
 n/r: not recorded by that run. Records:
 
@@ -327,5 +332,6 @@ n/r: not recorded by that run. Records:
 - ``flat_hold.rst``: F3, the ten worst flat hold paths at FF and the slice
   boundary against its budgets.
 - ``handoff.rst``: H1 and the reset ports without a start point.
+- ``closing.rst``: the closing run, S9, S10, F5 and H2.
 - ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
   at the fast corner and the slice's budgets against the top.
