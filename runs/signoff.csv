@@ -3,19 +3,19 @@ snoop_filter,bench_bist_cycles,2685
 snoop_filter,bench_device_lookups_per_kcycle,995.9
 snoop_filter,bench_host_hit_cycles,10
 snoop_filter,bench_host_lookups_per_kcycle,996
-snoop_filter,cell_area_um2,4326.92
+snoop_filter,cell_area_um2,4439.22
 snoop_filter,core_area_um2,99164.6
 snoop_filter,die_area_um2,100541
-snoop_filter,excepted_endpoints,2074
+snoop_filter,excepted_endpoints,3214
 snoop_filter,exceptions,12
-snoop_filter,hold_slack_ns,0.005938
+snoop_filter,hold_slack_ns,0.005993
 snoop_filter,max_delays_ns,6
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,166.678
-snoop_filter,setup_slack_ns,0.067904
-snoop_filter,synth_cells,24278
-snoop_filter,timed_endpoints,37009
-snoop_filter,wire_length_um,384690
+snoop_filter,power_mw,166.792
+snoop_filter,setup_slack_ns,0.100978
+snoop_filter,synth_cells,24638
+snoop_filter,timed_endpoints,37010
+snoop_filter,wire_length_um,382388
 snoop_slice,bench_bist_cycles,2685
 snoop_slice,bench_device_lookups_per_kcycle,995.9
 snoop_slice,bench_host_hit_cycles,10
