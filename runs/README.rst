@@ -261,6 +261,26 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - S10
+     - top
+     - d0eff8b
+     - closing run on cb7f495, clean checkout, whole sign-off, SIGNOFF PASS
+     - +101.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H2
+     - top
+     - d0eff8b
+     - closing run on cb7f495, hand-off views, every read-back passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop

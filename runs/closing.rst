@@ -36,6 +36,47 @@ one of S5 and S7, byte for byte.
 Mutants 26 of 30 (bar 85%) and 16 of 20 in the control draw (bar 70%),
 lines 100% and branches 99.6%, IR drop 0.411%, 35.1 mW.
 
+Top
+---
+
+S10 ended in SIGNOFF PASS, 29 checks passed and none open, ``levels``
+included (the slice's S9 at PASS on the same GDS and RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func and bist (ps)
+     - +101.0
+     - +257.6
+     - +322.3
+   * - setup, shift (ps)
+     - +2,685.4
+     - +2,790.8
+     - +2,849.2
+   * - hold, every mode (ps)
+     - +32.4
+     - +18.7
+     - +6.0
+
+Mutants 28 of 30 (bar 85%; survivors 16 and 23, equivalent from the ports
+as ``tb/README.rst`` explains) and 16 of 20 in the control draw, lines 99.6%
+and branches 99.1%, IR drop 2.129%, 166.8 mW, 24,625 cells of its own.
+
+Own checks
+----------
+
+Every one passed: the scan shift of all 72 chains (slice 431 to 432 flops,
+top 468 with five lockup latches), the four-state reset check on the RTL and
+the routed netlists, the summed drop (VDD 0.315% + 1.441% = 1.756%, VSS
+0.411% + 2.129% = 2.540%, at most 3%), the floorplan and scan check (22 and
+26 checks), and the constraint checks of both levels. ``make handoff`` (H2)
+read back the LEF, the three timing models and the constraints of all three
+modes, and ``make handoff-test`` rejected 7 of 7 broken copies.
+
 Top synthesis in the clean build
 --------------------------------
 
