@@ -8,10 +8,10 @@ the south edge under them. The chip connects to the top's ports only. The
 slices are hardened blocks of their own inside it, so they appear in the
 netlist and the parasitics but have no pins at the chip.
 
-The slice is signed off (S7). The top is not. S8 passed every check but the
-mutant check, which stays open (see the last section), and a ``levels`` row
-of the pending list that the slice's pass had made stale and that has since
-been removed.
+Both levels are signed off in the closing run on commit cb7f495: the slice
+in S9 and the top in S10. Figures below that name S7 or S8 come from the
+earlier layout of the top (flow commit 010b91c), whose pins and slice are the
+same, and are kept with those runs' names.
 
 Views
 -----
@@ -423,11 +423,10 @@ Estimates and open items
   macros twice the cell derate (0.90 early, 1.10 late) to cover part of it.
 - Power and IR drop are estimates too, because the register files' power is
   only what their Liberty and the stated macro power give.
-- The top is not signed off. Its mutant check caught 22 of 30 mutants
-  (73.3%, against 85%) in S8 and stands in the pending list. Eight survivors
-  (0, 1, 3, 9, 16, 18, 23 and 25) need better tests.
-- Hold margins at the top are small. The worst is +5.9 ps at FF in sign-off
-  (S8), at ``host_req_data[51]``, and +2.2 ps in the flat timing (F2).
+- Hold margins at the top are small. The worst is +6.0 ps at FF in sign-off
+  (S10), and the flat timing reads -2.3 ps at ``host_req_data[46]`` (F5),
+  because it counts the port budget from the mean clock arrival over both
+  levels; that item stands open in the pending list.
 - The timing models leave out the exceptions written with ``-to`` or
   ``-through`` (the bounds and hold cuts between ``clk`` and ``pclk``), so
   an arc between the clocks can be tighter than the constraints. The kit has
