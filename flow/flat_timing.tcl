@@ -65,9 +65,21 @@ if {$listed != $unannotated + $partial || [llength $loaded]} {
 puts "Drivers without parasitics: $unannotated, none with a load"
 
 # CONSTRAINTS
-# The top's constraints of the mode, with the clocks propagated through both levels' trees.
+# The top's constraints of the mode, with the clocks propagated through both levels' trees. The port
+# budgets count from the mean clock arrival at the top's own registers, as in the top's own timing:
+# flat_reference.tcl leaves the copies' registers out of the mean, and a run in which it wrapped
+# nothing stops.
 set ::clock_tree_built 1
+set ::flat_blocks $copies
+source flow/flat_reference.tcl
 read_sdc $constraints
+if {!$::flat_narrowed} {
+  error "flat timing: the constraints sourced no helper whose register list could be narrowed to the top's"
+}
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  puts [format "FLAT %s %s port reference %s mean arrival at the top's registers slow %.1f fast %.1f ps" $top $::env(MODE) \
+    $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
 
 # REPORTS
 # Each report must hold a path with its slack; an empty one stops the run.
@@ -90,9 +102,7 @@ foreach corner $corners {
   puts [format "FLAT %s %s %s copies %d wns %.1f tns %.1f hold %.1f ps" $top $::env(MODE) $corner [llength $copies] \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 
-  # The port budgets count from the mean clock arrival over the registers of both levels here, while the
-  # top's own sign-off takes the top's registers alone. Paths between registers carry no budget, so
-  # they are reported apart.
+  # Paths between registers carry no port budget, so they are reported apart.
   checked_report ${prefix}_registers_setup.rpt report_checks -path_delay max -corner $corner -group_path_count 20 \
     -from [all_registers] -to [all_registers] -fields {slew cap input fanout} -digits 1
   checked_report ${prefix}_registers_hold.rpt report_checks -path_delay min -corner $corner -group_path_count 20 \

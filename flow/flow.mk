@@ -238,7 +238,7 @@ FLAT_MACROS = $(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))
 flat_env = FLAT_TOP=snoop_filter FLAT_BLOCK=snoop_slice \
   FLAT_MACRO_LIB="$(foreach macro,$(FLAT_MACROS),$(KIT_LIB)/$(macro).lib)"
 build/flat/stamp: $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/6_final.spef) \
-    flow/flat_timing.tcl $(call level_sdcs,snoop_filter) FORCE
+    flow/flat_timing.tcl flow/flat_reference.tcl $(call level_sdcs,snoop_filter) FORCE
 	@flow/stamp.py $@ --text '$(flat_env) $(kit_settings)' $(filter-out FORCE,$^)
 build/flat/timing.txt: build/flat/stamp
 	@mkdir -p build/flat/logs
