@@ -424,9 +424,11 @@ Estimates and open items
 - Power and IR drop are estimates too, because the register files' power is
   only what their Liberty and the stated macro power give.
 - Hold margins at the top are small. The worst is +6.0 ps at FF in sign-off
-  (S10), and the flat timing reads -2.3 ps at ``host_req_data[46]`` (F5),
-  because it counts the port budget from the mean clock arrival over both
-  levels; that item stands open in the pending list.
+  (S10) on ``host_req_data[46]``, and the flat timing of the assembly reads
+  +7.7 ps on the same path (F6). An earlier flat script counted the port
+  budgets from the mean clock arrival over the registers of both levels and
+  read -2.3 ps there (F5). The neighbour on the host link must hold its data
+  for the minimum delay of 0 from the top's mean arrival given above.
 - The timing models leave out the exceptions written with ``-to`` or
   ``-through`` (the bounds and hold cuts between ``clk`` and ``pclk``), so
   an arc between the clocks can be tighter than the constraints. The kit has

@@ -1180,7 +1180,8 @@ and parasitics (F2).
 Insertion across the hierarchy. The flat timing reports the propagated
 arrival of each clock at every register and macro clock pin of the assembly,
 with the 5% derate, at both corners. The figures below come from run F5 (the
-closing run's layout, commit cb7f495) and are the same in ``func``, ``bist``
+closing run's layout, commit cb7f495), and the release build's flat run F6
+reads the same on the same layout. They are the same in ``func``, ``bist``
 and ``shift``. Path skew is the launch minus the capture latency on the worst
 setup and hold paths.
 
@@ -1295,9 +1296,10 @@ Hold margin
 The hold repair at both levels aims at 10 ps of slack, on top of the 8 ps
 hold uncertainty of the constraints, at the slow and the fast corner. The
 margin covers what happens after each repair, the detailed route and the
-extraction at both levels and the flat assembly above them. The table gives the worst hold at the fast corner by
-stage. Timing figures rest on typical-only SRAM and register-file views and
-are estimates.
+extraction at both levels and the flat assembly above them. The table gives
+the worst hold at the fast corner by stage for the release build of commit
+997740e, whose layout is the closing run's. Timing figures rest on
+typical-only SRAM and register-file views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1309,25 +1311,27 @@ are estimates.
      - run
    * - after the tree and its repair
      - +10.1
-     - +10.2
-     - R3, R4
+     - +10.1
+     - release build, flow timing
    * - after global route and repair
      - +12.3
-     - +11.2
-     - R3, R4
+     - +13.1
+     - release build, flow timing
    * - routed, final
      - +10.4
-     - +4.7
-     - R3, R4
+     - +7.7
+     - release build, flow timing
    * - sign-off
      - +11.0
-     - +5.9
-     - S5, S6
+     - +6.0
+     - S11, S12
    * - flat assembly
      - n/a
-     - +2.2
-     - F2
+     - +7.7
+     - F6
 
-The slice keeps its margin, but routing took 6.5 ps of it at the top and the
-assembly another 2.5 ps, which leaves 2.2 ps. The margin must not be lowered,
+The slice keeps its margin. At the top, detailed routing and extraction
+take 5.4 ps of it, and sign-off reads 1.7 ps less than the flow. The flat
+assembly reads the top's own figure, because its port budgets count from the
+top's registers as the top's constraints do. The margin must not be lowered,
 and every change to the top's layout must be followed by a new flat run.
