@@ -281,6 +281,66 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - F6
+     - assembly
+     - d0eff8b
+     - release run on 997740e, flat timing, port budgets from the top's registers
+     - +74.3
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+   * - S11
+     - slice
+     - d0eff8b
+     - release run on 997740e, clean checkout, whole sign-off, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S12
+     - top
+     - d0eff8b
+     - release run on 997740e, clean checkout, whole sign-off, SIGNOFF PASS
+     - +101.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H3
+     - top
+     - d0eff8b
+     - release run on 997740e, hand-off views, every read-back passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - S13
+     - slice
+     - d0eff8b
+     - release run on 997740e, release bars, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S14
+     - top
+     - d0eff8b
+     - release run on 997740e, release bars, SIGNOFF FAIL on rtl
+     - @S14S@ (sign-off)
+     - 0
+     - @S14H@ (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -336,6 +396,12 @@ sourced constraints (``closing.rst``).
 S9, S10 and F5 are the closing run, one ``make signoff`` on commit cb7f495
 from a clean checkout (``closing.rst``).
 
+F6, S11, S12 and H3 are the release run, one ``make signoff`` and one ``make
+handoff`` on commit 997740e from a clean checkout, and S13 and S14 judged the
+same build under the release bars (``release.rst``). The layout is the
+closing run's. F6's flat script counts the port budgets from the top's own
+registers, which moved the flat hold at FF from -2.3 ps (F5) to +7.7 ps.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -355,3 +421,4 @@ n/r: not recorded by that run. Records:
 - ``closing.rst``: the closing run, S9, S10, F5 and H2.
 - ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
   at the fast corner and the slice's budgets against the top.
+- ``release.rst``: the release run, F6, S11 to S14 and H3.

@@ -1,0 +1,177 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit 997740e. We cloned it into a clean checkout whose
+``build/`` was an empty folder and ran ``make signoff`` there. It rebuilt both
+levels to GDS, timed the assembly flat (F6), judged the slice (S11) and the
+top (S12) in whole runs with ``--record``, and ran the project's own checks.
+``make handoff`` (H3) and ``make handoff-test`` followed on the same build.
+The release bars then judged each level once more, with ``signoff run
+--release`` into folders of their own (S13 for the slice, S14 for the top).
+The layout is the closing run's (``closing.rst``). The flow's timing, the flat
+clock figures and every sign-off figure of S11 equal those of S9, and
+``runs/signoff.csv`` came out unchanged.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - command
+     - verdict
+   * - S11
+     - slice
+     - ``signoff run ... --record`` (in ``make signoff``)
+     - SIGNOFF PASS, 28 checks passed
+   * - S12
+     - top
+     - ``signoff run ... --record`` (in ``make signoff``)
+     - SIGNOFF PASS, 29 checks passed, ``levels`` included
+   * - S13
+     - slice
+     - ``signoff run ... --release``
+     - SIGNOFF PASS, 29 checks passed, ``record`` among them
+   * - S14
+     - top
+     - ``signoff run ... --release``
+     - SIGNOFF FAIL on ``rtl`` (see below)
+
+The verdict lines::
+
+    S11  SIGNOFF PASS snoop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    S12  SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    S13  SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst slack in sign-off (ps), the same in S11 and S13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, figure
+     - SS
+     - TT
+     - FF
+   * - slice, setup in ``func`` and ``bist``
+     - +84.3
+     - +206.4
+     - +257.2
+   * - slice, setup in ``shift``
+     - +3,663.5
+     - +3,762.0
+     - +3,812.8
+   * - slice, hold in every mode
+     - +31.3
+     - +19.2
+     - +11.0
+   * - top, setup in ``func`` and ``bist``
+     - +101.0
+     - +257.6
+     - +322.3
+   * - top, setup in ``shift``
+     - +2,685.4
+     - +2,790.8
+     - +2,849.2
+   * - top, hold in every mode
+     - +32.4
+     - +18.7
+     - +6.0
+
+Top under the release bars
+--------------------------
+
+S14 failed the ``rtl`` check, which compares the final netlist's registers
+with the RTL's, on one register. S12 had passed the same check, 6 of 6
+items, on the same checkout and the same build 50 minutes earlier::
+
+    FAIL  rtl          5 of 6 items passed, 7615 s
+            fail registers: 1 of 5324 registers' next states differ from the RTL: u_meta.proto_err
+            note: 300 registers of the RTL have no partner: u_meta.open_seq[3][73], ...
+            note: 305 registers of the final netlist have no partner: scan_lockup_0, ...
+            note: every difference comes through those registers: rebuild if the RTL changed;
+            if synthesis moved or recoded them, keep their names or list them in [[retimed]]
+
+``u_meta.proto_err`` is set from a comparison with ``open_seq``, the
+sequence numbers of the open metadata reads, which are the 300 RTL registers
+that S14 left without a partner. S12 matched them all. In S14's working
+folder the RTL was read a third time, in a form that the command calls
+``read_slang-optimised``, which S12's folder does not hold; its problem
+instance was 542 kB against S12's 585 kB. We did not look further into the
+command. S14 ran while S12 and then S13 were running, although the machine's
+notes advise one whole sign-off run at a time, so load may have steered it.
+No row went into ``signoff/pending``, since the record run passes the check
+and a row would stand under nothing that fails there. The top's release
+bars stay open until a release-bar run of the top, alone on the machine,
+passes.
+
+Flat timing
+-----------
+
+F6 ran the flat timing script of the release commit, which counts the port
+budgets from the mean clock arrival at the top's own registers, as the top's
+constraints and its sign-off do. The closing run's script (F5) took the mean
+over the registers of both levels, which lies earlier, and so read the host
+input ports' hold 10 ps lower on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - F5, closing run
+     - F6, release
+   * - mean ``clk`` arrival used for port budgets, SS / FF
+     - both levels' registers
+     - 487.3 / 278.4, the top's registers
+   * - setup at SS, every path
+     - +74.3
+     - +74.3
+   * - setup at FF, every path
+     - +331.2
+     - +323.0
+   * - hold at FF, every path
+     - -2.3
+     - +7.7
+   * - hold at FF, register to register
+     - +11.5
+     - +11.5
+
+The worst hold path is the same in both, and F6 agrees with the top's own
+flow timing of the routed database (+7.7 ps at FF)::
+
+    Startpoint: host_req_data[46] (input port clocked by clk)
+    Endpoint: u_host_input.port_data[46]$_DFF_P_
+                                   7.7   slack (MET)
+
+The script narrows the sign-off helper's list of registers to those outside
+the slice copies each time the constraints source the helper, and stops when
+it has narrowed nothing. Before the release build we ran that part on a
+small netlist with one top register and three copies of a block: with the
+narrowing, the port reference moved from a block register to the top's
+(``t0/CLK``), and with constraints that do not source the helper the run
+stopped with "the constraints sourced no helper whose register list could
+be narrowed to the top's". The item ``flat_hold`` left ``signoff/pending``
+after F6.
+
+Hand-off
+--------
+
+H3 built every view from the release build. Its ``MANIFEST`` names commit
+997740e and run H3, and every read-back passed: the LEF (524 signal pins,
+supplies on M8 and M9, obstructions on M1 to M7, 361.53 by 278.10 um), the
+three timing models against the netlist's 524 ports, and the constraints of
+all three modes on the routed netlists with every endpoint constrained.
+``make handoff-test`` rejected 7 of 7 broken copies.
+
+Own checks
+----------
+
+Every one passed, and ``make signoff`` exited 0: the scan shift of all 72
+chains (slice 431 to 432 flops, top 468 with five lockup latches), the
+four-state reset check on the RTL and the routed netlists (no unknown sample
+over 497 ``clk`` and 55 ``pclk`` edges after release), the summed drop (VDD
+0.315% + 1.441% = 1.756%, VSS 0.411% + 2.129% = 2.540%, at most 3%), the
+floorplan and scan check (22 and 26 checks met) and the constraint checks of
+both levels at global placement. The pictures in ``runs/`` came out of this
+build byte for byte the same as those of the closing run.
