@@ -335,9 +335,9 @@ estimate. Area is the die.
      - top
      - d0eff8b
      - release run on 997740e, release bars, SIGNOFF FAIL on rtl
-     - @S14S@ (sign-off)
+     - +101.0 (sign-off)
      - 0
-     - @S14H@ (sign-off)
+     - +6.0 (sign-off)
      - 0
      - 0 beyond stock
      - 100,541

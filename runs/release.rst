@@ -45,7 +45,7 @@ The verdict lines::
     S12  SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     S13  SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Worst slack in sign-off (ps), the same in S11 and S13:
+Worst slack in sign-off (ps), the same in S11 and S13, and in S12 and S14 (whose ``slack`` check passed, 54 of 54 items):
 
 .. list-table::
    :header-rows: 1
