@@ -37,13 +37,14 @@ Verdicts
    * - S14
      - top
      - ``signoff run ... --release``
-     - SIGNOFF FAIL on ``rtl`` (see below)
+     - SIGNOFF FAIL on ``rtl`` alone, 29 checks passed, ``record`` among them
 
 The verdict lines::
 
     S11  SIGNOFF PASS snoop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     S12  SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     S13  SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S14  SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults
 
 Worst slack in sign-off (ps), the same in S11 and S13, and in S12 and S14 (whose ``slack`` check passed, 54 of 54 items):
 
