@@ -1153,36 +1153,39 @@ module snoop_filter_tb;
   endfunction
 
   // TESTS: DIRECTED
+  // Each case and each test runs in a fork of its own, which the simulator
+  // compiles to a function of its own. As one process the bench took the C++
+  // compiler over half an hour.
   task automatic test_directed();
     start_up();
     clear_tracking_lost();
-    case_register_map();
-    case_outcome_tables();
-    case_dev_read_shared_hit();
-    case_error_responses();
-    case_same_line_tie();
-    case_bi_rerequest_same_set();
-    case_spill_refetch_race();
-    case_request_under_bi();
-    case_grant_before_bi();
-    case_dev_rsp_before_grant();
-    case_shared_rsp_before_grant();
-    case_protocol_errors();
-    case_bist_refused();
-    case_hits_with_full_pending();
-    case_victims_all_held();
-    case_park_order();
-    case_evict_under_bi();
-    case_same_set_stream();
-    case_park_race();
-    case_retry_overflow();
-    case_retry_victims();
-    case_meta_backpressure();
-    case_pending_overflow();
-    case_wide_tags();
-    case_park_every_entry();
-    case_inflight_one_free();
-    case_meta_queue_full();
+    fork case_register_map(); join
+    fork case_outcome_tables(); join
+    fork case_dev_read_shared_hit(); join
+    fork case_error_responses(); join
+    fork case_same_line_tie(); join
+    fork case_bi_rerequest_same_set(); join
+    fork case_spill_refetch_race(); join
+    fork case_request_under_bi(); join
+    fork case_grant_before_bi(); join
+    fork case_dev_rsp_before_grant(); join
+    fork case_shared_rsp_before_grant(); join
+    fork case_protocol_errors(); join
+    fork case_bist_refused(); join
+    fork case_hits_with_full_pending(); join
+    fork case_victims_all_held(); join
+    fork case_park_order(); join
+    fork case_evict_under_bi(); join
+    fork case_same_set_stream(); join
+    fork case_park_race(); join
+    fork case_retry_overflow(); join
+    fork case_retry_victims(); join
+    fork case_meta_backpressure(); join
+    fork case_pending_overflow(); join
+    fork case_wide_tags(); join
+    fork case_park_every_entry(); join
+    fork case_inflight_one_free(); join
+    fork case_meta_queue_full(); join
   endtask
 
   // addresses outside the map and unaligned ones end with pslverr
@@ -3311,16 +3314,16 @@ module snoop_filter_tb;
     $display("RUN %s seed %0d clk period %0.3f ns pclk period 10 ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":   test_workload();
-      "bist":       test_bist(1'b0);
-      "bist_fault": test_bist(1'b1);
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "reset_both": test_reset_both();
-      "directed":   test_directed();
-      "ecc":        test_ecc();
-      "random":     test_random();
-      "hotslice":   test_hotslice();
+      "workload":   fork test_workload(); join
+      "bist":       fork test_bist(1'b0); join
+      "bist_fault": fork test_bist(1'b1); join
+      "reset_core": fork test_reset_core(); join
+      "reset_apb":  fork test_reset_apb(); join
+      "reset_both": fork test_reset_both(); join
+      "directed":   fork test_directed(); join
+      "ecc":        fork test_ecc(); join
+      "random":     fork test_random(); join
+      "hotslice":   fork test_hotslice(); join
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
