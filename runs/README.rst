@@ -422,3 +422,5 @@ n/r: not recorded by that run. Records:
 - ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
   at the fast corner and the slice's budgets against the top.
 - ``release.rst``: the release run, F6, S11 to S14 and H3.
+- ``bench_compile.rst``: the CI time-out on the bench's compile, and the
+  fork split that ended it.
