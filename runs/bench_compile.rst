@@ -46,4 +46,5 @@ Both builds ran the eleven bench runs that sign-off runs, with the same
 command lines. Their printed lines are the same, apart from the source path
 and the wall time. The mutant check kept the same survivors at the top
 (mutants 16 and 23, and in the control draw 94, 100, 108 and 110). The
-four-state simulator was not rerun on the new bench.
+four-state simulator passed all eleven runs on the new bench (``make
+bench-fourstate``, 29.2 s).
