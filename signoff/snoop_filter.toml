@@ -53,6 +53,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the flops and stitches the top's twelve chains after the floorplan; the RTL ties their scan_out bits low"
 
+# RTL READ
+# Under the release bars the RTL is also read in an optimised form, which
+# turns this unreset array into memory words that no netlist register is
+# named after. The whole run's read matches all 300 bits by name.
+[[retimed]]
+registers = ["u_meta.open_seq*"]
+reason = "the optimised RTL read renames the unreset open_seq array as memory words, so its bits find no partner by name"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
