@@ -10,8 +10,9 @@ netlist and the parasitics but have no pins at the chip.
 
 Both levels are signed off in the closing run on commit cb7f495 (the slice
 in S9 and the top in S10) and again, on the same layout, in the release run
-of release 1.0, commit 997740e (S11 and S12). The top's run under the
-release bars (S14) failed its ``rtl`` check and stays open. Figures below that name S7 or S8 come from the
+on commit 997740e (S11 and S12). Release 1.0 is commit 14c0ff0, which
+changes no input of the flow, and both levels passed the release bars there
+(S16 and S17). Figures below that name S7 or S8 come from the
 earlier layout of the top (flow commit 010b91c), whose pins and slice are the
 same, and are kept with those runs' names.
 

@@ -341,6 +341,36 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - S15
+     - top
+     - d0eff8b
+     - release bars on 997740e, alone on the machine, SIGNOFF FAIL on rtl
+     - +101.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - S16
+     - top
+     - d0eff8b
+     - release bars on 14c0ff0, SIGNOFF PASS
+     - +101.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - S17
+     - slice
+     - d0eff8b
+     - release bars on 14c0ff0, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -398,7 +428,10 @@ from a clean checkout (``closing.rst``).
 
 F6, S11, S12 and H3 are the release run, one ``make signoff`` and one ``make
 handoff`` on commit 997740e from a clean checkout, and S13 and S14 judged the
-same build under the release bars (``release.rst``). The layout is the
+same build under the release bars (``release.rst``). S15 repeated S14 alone
+on the machine and failed in the same way. S16 and S17 judged the same build
+under the release bars from release commit 14c0ff0, whose top configuration
+lists ``u_meta.open_seq`` under ``[[retimed]]``, and both passed. The layout is the
 closing run's. F6's flat script counts the port budgets from the top's own
 registers, which moved the flat hold at FF from -2.3 ps (F5) to +7.7 ps.
 
@@ -421,6 +454,6 @@ n/r: not recorded by that run. Records:
 - ``closing.rst``: the closing run, S9, S10, F5 and H2.
 - ``flat_hold.rst``: F3, the clock trees of the assembly, its worst hold paths
   at the fast corner and the slice's budgets against the top.
-- ``release.rst``: the release run, F6, S11 to S14 and H3.
+- ``release.rst``: the release run, F6, S11 to S17 and H3.
 - ``bench_compile.rst``: the CI time-out on the bench's compile, and the
   fork split that ended it.

@@ -1,7 +1,8 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit 997740e. We cloned it into a clean checkout whose
+Release 1.0 is commit 14c0ff0, which changes no input of the flow against
+997740e. We cloned 997740e into a clean checkout whose
 ``build/`` was an empty folder and ran ``make signoff`` there. It rebuilt both
 levels to GDS, timed the assembly flat (F6), judged the slice (S11) and the
 top (S12) in whole runs with ``--record``, and ran the project's own checks.
@@ -38,6 +39,18 @@ Verdicts
      - top
      - ``signoff run ... --release``
      - SIGNOFF FAIL on ``rtl`` alone, 29 checks passed, ``record`` among them
+   * - S15
+     - top
+     - ``signoff run ... --release``, alone on the machine
+     - SIGNOFF FAIL on ``rtl`` alone, as S14
+   * - S16
+     - top
+     - ``signoff run ... --release`` on 14c0ff0
+     - SIGNOFF PASS, 30 checks passed, ``levels`` and ``record`` among them
+   * - S17
+     - slice
+     - ``signoff run ... --release`` on 14c0ff0
+     - SIGNOFF PASS, 29 checks passed, ``record`` among them
 
 The verdict lines::
 
@@ -45,8 +58,11 @@ The verdict lines::
     S12  SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     S13  SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     S14  SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults
+    S15  SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults
+    S16  SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    S17  SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Worst slack in sign-off (ps), the same in S11 and S13, and in S12 and S14 (whose ``slack`` check passed, 54 of 54 items):
+Worst slack in sign-off (ps), the same in S11, S13 and S17, and in S12, S14, S15 and S16 (whose ``slack`` check passed, 54 of 54 items):
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +117,31 @@ folder the RTL was read a third time, in a form that the command calls
 ``read_slang-optimised``, which S12's folder does not hold; its problem
 instance was 542 kB against S12's 585 kB. We did not look further into the
 command. S14 ran while S12 and then S13 were running, although the machine's
-notes advise one whole sign-off run at a time, so load may have steered it.
-No row went into ``signoff/pending``, since the record run passes the check
-and a row would stand under nothing that fails there. The top's release
-bars stay open until a release-bar run of the top, alone on the machine,
-passes.
+notes advise one whole sign-off run at a time. S15 ran the same command on
+the same checkout alone on the machine and failed in the same way, with the
+same problem instance (542,068 bytes) and the same unmatched registers, so
+load was not the cause.
+
+``open_seq`` is the 4 by 15 array of 5-bit sequence numbers in
+``rtl/top/top_meta_ctrl.sv``. It has no reset. In S14 and S15 the command
+read the RTL a third time in an optimised form, which turns such an array
+into memory words. Their bits are named ``u_meta.open_seq[3][73]`` and the
+like, while synthesis keeps the netlist's registers as
+``u_meta.open_seq[0][10][0]``, so no bit found its partner by name and
+``proto_err``, which compares with them, could not be proved. Commit 14c0ff0
+lists ``u_meta.open_seq*`` under ``[[retimed]]`` in the top's configuration,
+as the machine's notes advise for registers that the equivalence checker
+proves. The design is unchanged. While S16 ran, the equivalence checker proved
+the top's netlist at global placement equal to the RTL (``make
+snoop_filter-equivalence`` on the release build, exit 0, "No difference was
+found"), and sign-off's ``equiv`` check ties the final netlist to the
+synthesized one. S16 read the RTL in the two forms that S12 read, not in the
+optimised one, and proved every register::
+
+    PASS  rtl          6 of 6 items passed, 823 s
+    registers: 5624 of 5624 registers' next states proved equal to the RTL
+
+S17 judged the slice again on 14c0ff0, since the bench changed after S13.
 
 Flat timing
 -----------
