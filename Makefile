@@ -9,6 +9,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/bench.mk
 include model/model.mk
 
