@@ -37,7 +37,12 @@ def macro_models(config_path):
         sys.exit(f"run_bench: {config_path} not found")
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
-    return [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+    # Included files add their macros too; a configuration names them from the project's root.
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    models = [model for name in included for model in macro_models(pathlib.Path(name))]
+    return models + [model for macro in config.get("macro", []) for model in macro.get("model", [])]
 
 
 def main():
