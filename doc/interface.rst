@@ -426,7 +426,8 @@ value of the last completed one, or 0 if none has completed since
    * - 0x00
      - ``ID``
      - pclk
-     - [31:0] 0x53460001, read only
+     - [31:0] 0x53460001 in release 1.0 and 0x53460002 in release 1.1, read
+       only
    * - 0x04
      - ``STATUS``
      - core
@@ -465,6 +466,39 @@ value of the last completed one, or 0 if none has completed since
      - core
      - write only: [7:0] ``set``, [9:8] ``slice``. Rewrites the poisoned ways
        of that set as invalid.
+   * - 0x20
+     - ``BI_COUNT``
+     - core
+     - release 1.1 only: [15:0] back-invalidate transfers on ``host_bi_``,
+       saturating at 0xFFFF; a write clears it, whatever its data. Bits
+       [31:16] read 0. In release 1.0 the offset is not in the table.
 
 BIST start is refused, and ``bist_refused`` set, unless every table and queue
 is empty and initialization has ended.
+
+Counters
+~~~~~~~~
+
+``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` add the errors that the four
+slices report in each ``clk`` cycle, up to four a cycle. ``BI_COUNT`` adds
+one for each ``clk`` cycle in which ``host_bi_valid`` and ``host_bi_ready``
+are both high. Every counter stops at 0xFFFF and is cleared by ``rst_n``. A
+write from APB takes effect at the end of one ``clk`` cycle of the core
+domain, the write cycle, some cycles after the access starts on APB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - outcome
+   * - an error or transfer in the write cycle or the cycle before it
+     - counted after the clear
+   * - an error or transfer two or more cycles before the write cycle
+     - cleared
+   * - an error or transfer after the write cycle
+     - counted
+
+A counter adds an event at the end of the ``clk`` cycle after the one in which
+the transfer happened or the slice reported the error, so a read can miss the
+events of the last cycles before it.
