@@ -80,7 +80,8 @@
       "+test=random +seed=2",
       "+test=hotslice",
       "+test=ecc",
-      "+test=bist",
+      "+test=ecc_counters +bist_fault=g_tag[0].u_tag.u_macro,g_tag[1].u_tag.u_macro:5:6",
+      "+test=bist +bist_fault_map",
       "+test=bist_fault +bist_fault=u_slice2.*g_tag[1].u_tag.u_macro",
       "+test=reset_core",
       "+test=reset_apb",

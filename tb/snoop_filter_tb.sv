@@ -3258,6 +3258,285 @@ module snoop_filter_tb;
     bist_ready_watch = 1'b0;
   endfunction
 
+  // BIST FAIL MAP
+  // With +bist_fault_map the macro models stick a read bit in march k of
+  // every macro whose BIST_FAIL bit number plus one has bit k set. Over five
+  // marches each of the 22 macros fails in a pattern of its own, none of them
+  // empty, so a fail bit that is lost, stuck or swapped with another shows.
+  task automatic test_bist_map();
+    bit [31:0] data;
+    bit [31:0] expected;
+    longint start;
+    start_up();
+    case_begin("bist_fail_map");
+    for (int march = 0; march < 5; march++) begin
+      expected = '0;
+      for (int b = 0; b < 22; b++) expected[b] = 1'(((b + 1) >> march) & 1);
+      watch_bist_ready();
+      start = cycle;
+      reg_write(REG_CONTROL, 32'h1);
+      bist_window = 1'b1;
+      do begin
+        reg_read(REG_STATUS, data);
+        if (cycle - start > 9000) begin
+          fail($sformatf("march %0d did not end within 9000 cycles", march));
+          break;
+        end
+      end while (!data[STATUS_BIST_DONE]);
+      bist_window = 1'b0;
+      if (data[STATUS_BIST_BUSY] || data[STATUS_BIST_PASS] || data[STATUS_BIST_REFUSED])
+        fail($sformatf("STATUS %h after march %0d, in which macros fail", data, march));
+      expect_register(REG_BIST_FAIL, 32'h003F_FFFF, expected, $sformatf("BIST_FAIL after march %0d", march));
+      while (bist_ready_watch && cycle - start < 9000) tick();
+      check_bist_ready();
+      expect_status_bit(STATUS_INIT_DONE, 1'b1, $sformatf("init_done after march %0d", march));
+    end
+    case_end();
+  endtask
+
+  // ECC COUNTERS
+  bit     stuck_checks = 1'b0;
+  longint host_lookups = 0;
+  longint apb_setup_cycle = 0;
+
+  // The ecc_counters run sticks a single and a double error in every set of
+  // every slice, so every lookup corrects and every device request meets a
+  // poisoned way.
+  always @(posedge clk) begin
+    if (stuck_checks && rst_n) begin
+      if (host_rsp_valid && host_rsp_ready && host_rsp_data[31:30] != 2'd3) begin
+        host_lookups++;
+        if (!host_rsp_data[10]) fail($sformatf("host response %h without corrected", host_rsp_data));
+      end
+      if (host_bi_valid && host_bi_ready && host_bi_data[63:60] != 4'b1100)
+        fail($sformatf("back-invalidate %h: reason %0d held %0d in a poisoned set", host_bi_data,
+                       host_bi_data[63:62], host_bi_data[61:60]));
+      if (dev_rsp_valid && dev_rsp_ready && dev_rsp_data[15:14] != 2'd1)
+        fail($sformatf("device response %h in a poisoned set is not DoneAfterBI", dev_rsp_data));
+    end
+  end
+
+  // clk cycle of the pclk edge that ends the setup phase of the last APB
+  // access. The phase is seen on the falling edge and the count is taken
+  // 1 ps after the rising one, so neither races the master's own updates.
+  bit apb_in_setup = 1'b0;
+
+  always @(negedge pclk) apb_in_setup = apb_psel && !apb_penable;
+
+  always @(posedge pclk) begin
+    #0.001;
+    if (apb_in_setup) apb_setup_cycle = cycle;
+  end
+
+  function automatic bit [45:0] clear_line(int k);
+    return {12'd0, make_line(k % 4, (4 * (k / 4)) % 256, 'h100)};
+  endfunction
+
+  task automatic wait_host_idle();
+    int waited;
+    waited = 0;
+    while (host.queue.size() != 0 || host.outstanding.size() != 0) begin
+      tick();
+      if (++waited > 2000) begin
+        fail("host lookups not answered within 2000 cycles");
+        return;
+      end
+    end
+    tick(4);
+  endtask
+
+  task automatic test_ecc_counters();
+    string faults;
+    bit [31:0] corrected;
+    bit [31:0] uncorrectable;
+    bit [15:0] last_corrected;
+    bit [15:0] last_uncorrectable;
+    longint start;
+    longint saturated;
+    longint lookups_at_saturation;
+    longint corrected_boundary;
+    longint uncorrectable_boundary;
+    bit traffic;
+    if (!$value$plusargs("bist_fault=%s", faults)) fail("ecc_counters needs stuck tag bits from +bist_fault");
+    start_up();
+    clear_tracking_lost();
+    stuck_checks = 1'b1;
+
+    case_begin("ecc_saturation");
+    logging = 1'b0;
+    start = cycle;
+    fill_host_lines(0, 4);
+    last_corrected = '0;
+    last_uncorrectable = '0;
+    saturated = -1;
+    traffic = 1'b1;
+    fork
+      while (traffic) begin
+        while (host.queue.size() < 2) workload_host_request(0);
+        while (device.queue.size() < 2) workload_device_request(0, -1, 0);
+        tick();
+      end
+      while (traffic) begin
+        reg_read(REG_ECC_CORRECTED, corrected);
+        reg_read(REG_ECC_UNCORR, uncorrectable);
+        if (corrected[15:0] < last_corrected || uncorrectable[15:0] < last_uncorrectable) begin
+          fail($sformatf("counters fell from %h and %h to %h and %h without a clear", last_corrected,
+                         last_uncorrectable, corrected[15:0], uncorrectable[15:0]));
+          traffic = 1'b0;
+        end
+        last_corrected = corrected[15:0];
+        last_uncorrectable = uncorrectable[15:0];
+        if (saturated < 0 && corrected[15:0] == 16'hFFFF && uncorrectable[15:0] == 16'hFFFF) begin
+          saturated = cycle;
+          lookups_at_saturation = host_lookups + device_requests;
+          note($sformatf("both counters read 0xFFFF after %0d cycles, %0d host lookups and %0d device requests",
+                         cycle - start, host_lookups, device_requests));
+        end
+        // errors go on after 0xFFFF, so a counter that wrapped would read lower on a later poll
+        if (saturated >= 0 && cycle - saturated > 1000 && host_lookups + device_requests - lookups_at_saturation > 500)
+          traffic = 1'b0;
+        if (cycle - start > 150000) begin
+          fail($sformatf("counters at %h and %h after 150000 cycles", corrected[15:0], uncorrectable[15:0]));
+          traffic = 1'b0;
+        end
+      end
+    join
+    wait_quiet(40000);
+    note($sformatf("%0d host lookups, %0d device requests", host_lookups, device_requests));
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'hFFFF, "ECC_CORRECTED after saturation");
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'hFFFF, "ECC_UNCORRECTABLE after saturation");
+    reg_write(REG_ECC_CORRECTED, 32'hFFFF_FFFF);
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'h0, "ECC_CORRECTED after its clear");
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'hFFFF, "ECC_UNCORRECTABLE after the clear of ECC_CORRECTED");
+    reg_write(REG_ECC_UNCORR, 32'hFFFF_FFFF);
+    expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'h0, "ECC_UNCORRECTABLE after its clear");
+    case_end();
+
+    clear_rule(REG_ECC_CORRECTED, REG_ECC_UNCORR, "ECC_CORRECTED", corrected_boundary);
+    clear_rule(REG_ECC_UNCORR, REG_ECC_CORRECTED, "ECC_UNCORRECTABLE", uncorrectable_boundary);
+    // a lookup reports both of its errors from one check, so one rule gives one boundary
+    if (corrected_boundary != uncorrectable_boundary)
+      fail($sformatf("the clear counts errors from offset %0d in ECC_CORRECTED and from %0d in ECC_UNCORRECTABLE",
+                     corrected_boundary, uncorrectable_boundary));
+  endtask
+
+  // CLEAR AGAINST ERRORS
+  // Each step makes four old errors, then clears the counter while one host
+  // lookup is sent n cycles after a pclk edge, for n from 0 to 80, and reads
+  // the count. The other counter is the witness that every lookup added one
+  // error. A stream of one lookup a cycle around one more clear follows.
+  localparam int CLEAR_STEPS = 81;
+
+  task automatic clear_rule(bit [11:0] cleared, bit [11:0] witness, string name, output longint boundary);
+    bit [31:0] value;
+    bit [31:0] witness_start;
+    bit [31:0] witness_end;
+    bit [15:0] tag;
+    bit        stream_tags[bit [15:0]];
+    string     outcomes;
+    longint offset[CLEAR_STEPS];
+    longint sent;
+    longint answered;
+    longint setup;
+    longint last;
+    int first_counted;
+    int at_step;
+    int least;
+    int most;
+
+    case_begin({"clear_rule_", name});
+    logging = 1'b1;
+    reg_read(witness, witness_start);
+    first_counted = -1;
+    for (int n = 0; n < CLEAR_STEPS; n++) begin
+      clear_logs();
+      for (int i = 0; i < 4; i++) void'(host.request(RD_SHARED, clear_line(100 + i)));
+      wait_host_idle();
+
+      @(posedge pclk);
+      fork
+        begin
+          reg_write(cleared, 32'h0);
+          setup = apb_setup_cycle;
+          last = cycle;
+        end
+        begin
+          tick(n);
+          tag = host.request(RD_SHARED, clear_line(n));
+        end
+      join
+      wait_host_idle();
+      reg_read(cleared, value);
+
+      sent = -1;
+      foreach (host_log[i]) if (host_log[i].data[29:14] == tag) begin
+        sent = host_log[i].sent;
+        answered = host_log[i].at;
+      end
+      if (sent < 0) fail($sformatf("step %0d: no response to tag %h", n, tag));
+      offset[n] = sent - setup;
+      outcomes = {outcomes, $sformatf(" %0d:%0d", offset[n], value[15:0])};
+      if (value[15:0] > 16'd1)
+        fail($sformatf("step %0d: %s reads %0d after the clear, the old errors kept", n, name, value[15:0]));
+      if (value[15:0] == 16'd0 && sent > last)
+        fail($sformatf("step %0d: the error of a lookup sent after the access ended was lost", n));
+      if (value[15:0] == 16'd1 && answered < setup)
+        fail($sformatf("step %0d: the error of a lookup answered before the access began was kept", n));
+      if (first_counted < 0 && value[15:0] == 16'd1) first_counted = n;
+      if (first_counted >= 0 && value[15:0] == 16'd0)
+        fail($sformatf("step %0d: error cleared at offset %0d although one at offset %0d was counted", n,
+                       offset[n], offset[first_counted]));
+    end
+    note($sformatf("%s after the clear, by the offset of the lookup from the setup phase, with the access %0d cycles long:%s",
+                   name, last - setup, outcomes));
+    if (first_counted < 1) begin
+      fail($sformatf("no step with the error %s", (first_counted < 0) ? "counted" : "cleared"));
+      first_counted = 1;
+    end
+    note($sformatf("%s: errors of lookups sent %0d cycles or more after the setup phase are counted, %0d or less are cleared",
+                   name, offset[first_counted], offset[first_counted - 1]));
+    boundary = offset[first_counted];
+
+    // stream of one lookup a cycle
+    clear_logs();
+    for (int i = 0; i < 4; i++) void'(host.request(RD_SHARED, clear_line(100 + i)));
+    wait_host_idle();
+    @(posedge pclk);
+    fork
+      begin
+        reg_write(cleared, 32'h0);
+        setup = apb_setup_cycle;
+        last = cycle;
+      end
+      for (int k = 0; k < CLEAR_STEPS; k++) begin
+        stream_tags[host.request(RD_SHARED, clear_line(k))] = 1'b1;
+        tick();
+      end
+    join
+    wait_host_idle();
+    reg_read(cleared, value);
+    at_step = 0;
+    least = 0;
+    most = 0;
+    foreach (host_log[i]) begin
+      if (!stream_tags.exists(host_log[i].data[29:14])) continue;
+      if (host_log[i].sent - setup >= boundary) at_step++;
+      if (host_log[i].sent > last) least++;
+      if (host_log[i].at >= setup) most++;
+    end
+    note($sformatf("%s: %0d of a stream of %0d lookups counted after the clear, %0d from the steps", name,
+                   value[15:0], CLEAR_STEPS, at_step));
+    if (value[15:0] < least || value[15:0] > most)
+      fail($sformatf("stream: %0d counted, outside %0d to %0d that the access allows", value[15:0], least, most));
+    if (value[15:0] != at_step) fail($sformatf("stream: %0d counted, the steps give %0d", value[15:0], at_step));
+
+    reg_read(witness, witness_end);
+    if (witness_end[15:0] != witness_start[15:0] + 16'(5 * CLEAR_STEPS + 4 + CLEAR_STEPS))
+      fail($sformatf("witness counter rose by %0d over %0d lookups", witness_end[15:0] - witness_start[15:0],
+                     5 * CLEAR_STEPS + 4 + CLEAR_STEPS));
+    case_end();
+  endtask
+
   // APB READ DATA
   // apb_prdata is 0 from presetn until the first transfer completes and
   // changes only in a cycle in which apb_pready is high.
@@ -3315,8 +3594,9 @@ module snoop_filter_tb;
 
     case (test_name)
       "workload":   fork test_workload(); join
-      "bist":       fork test_bist(1'b0); join
+      "bist":       fork begin if ($test$plusargs("bist_fault_map")) test_bist_map(); test_bist(1'b0); end join
       "bist_fault": fork test_bist(1'b1); join
+      "ecc_counters": fork test_ecc_counters(); join
       "reset_core": fork test_reset_core(); join
       "reset_apb":  fork test_reset_apb(); join
       "reset_both": fork test_reset_both(); join
