@@ -1335,3 +1335,48 @@ take 5.4 ps of it, and sign-off reads 1.7 ps less than the flow. The flat
 assembly reads the top's own figure, because its port budgets count from the
 top's registers as the top's constraints do. The margin must not be lowered,
 and every change to the top's layout must be followed by a new flat run.
+
+Changes after hand-off
+----------------------
+
+A change that is asked for after hand-off reaches the routed top as a
+functional ECO. The released RTL, constraints and layout scripts stay as they
+are, so ``make`` still rebuilds the released layout. Release 1.1 (``BI_COUNT``)
+is the first such change.
+
+- The RTL change and the bench change are patches in ``eco/NAME``. Make copies
+  ``rtl/``, ``tb/`` and the design description to
+  ``build/snoop_filter_NAME/src`` and applies them there without fuzz.
+- The patched copy is synthesized with the released top's script and
+  constraints. Its netlist is compared with the released routed netlist:
+  every register, macro pin and output whose input function differs, and
+  every new register, is found by simulating both netlists on the same random
+  words at their shared leaves (ports, register and macro outputs) and then
+  sweeping the pairs whose words agree for equivalence. A pair that the sweep
+  does not prove equal is taken as changed.
+- The new logic is the patched netlist's gates behind those inputs, back to
+  nets whose function the released netlist already has. Each such reuse is
+  proved by the same sweep. For ``BI_COUNT`` this is 373 gates and 17
+  registers, and 121 register inputs are reconnected.
+- The stage opens the released routed database, takes out the fill, adds the
+  cells and reconnects the inputs. Released gates and buffers that then drive
+  nothing are removed. Each new cell starts at the mean position of the cells
+  it connects to, and the legalizer takes the nearest free sites while every
+  released cell is locked, so no released cell moves.
+- A new register joins the clock leaf net of the nearest released register on
+  its clock, and that register's scan enable net. The new registers go into
+  the top chain that holds ``u_apb_regs.xaddr[2]``, between two neighbours of
+  their own clock, so the chain needs no new lockup latch. That chain grows
+  from 468 to 485 flops, within 500 and within 10% of the others.
+- The new logic is repaired for slew, fanout and setup with every released
+  cell held (new gates are sized and new buffers go in), and each touched end
+  gets hold buffers until it meets the 10 ps margin. The touched nets lose
+  their wires and are routed again incrementally, then fill is put back.
+- The change has its own sign-off configuration with the same limits. Its
+  ``[frozen]`` table, started from the released routed DEF, keeps the ports,
+  pin shapes, pin order, outline and placement. The removed released cells are
+  listed by name under ``except``.
+
+The released layout holds no spare cells, because spares were not planned, so
+a metal-only change is not possible on it. Every ECO places new cells and
+changes the base layers.
