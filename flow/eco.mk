@@ -87,7 +87,7 @@ build/$(ECO_TOP)_%/6_final.gds: build/$(ECO_TOP)_%/stamps/gds
 $(foreach name,$(ECOS),$(eval eco-$(name)-change: $(call eco_dir,$(name))/eco_change.tcl))
 $(foreach name,$(ECOS),$(eval eco-$(name)-layout: $(call eco_dir,$(name))/6_final.odb))
 $(foreach name,$(ECOS),$(eval eco-$(name)-gds: $(call eco_dir,$(name))/6_final.gds))
-eco: $(foreach name,$(ECOS),eco-$(name)-gds)
+eco: $(foreach name,$(ECOS),eco-$(name)-gds eco-$(name)-final_timing eco-$(name)-image)
 
 # TIMING BY MODE
 # Each mode's constraints on the ECO'd top at both corners, as for the released top.
@@ -103,3 +103,15 @@ build/$(ECO_TOP)_%/reports/final_timing.txt: build/$(ECO_TOP)_%/stamps/final_tim
 	@grep -h "^TIMING" $(foreach mode,$($(ECO_TOP)_MODES),$(call eco_dir,$*)/logs/final_timing_$(mode).log) > $@
 .PRECIOUS: build/$(ECO_TOP)_%/stamps/final_timing build/$(ECO_TOP)_%/reports/final_timing.txt
 $(foreach name,$(ECOS),$(eval eco-$(name)-final_timing: $(call eco_dir,$(name))/reports/final_timing.txt))
+
+# PICTURE
+# The ECO'd top's GDS with the added cells in red and the removed ones in blue.
+build/$(ECO_TOP)_%/stamps/image: build/$(ECO_TOP)_%/6_final.gds build/$(ECO_TOP)_%/6_final.def build/$(ECO_TOP)/6_final.def \
+    flow/eco_image.py FORCE
+	@flow/stamp.py $@ $(filter-out FORCE,$^)
+build/$(ECO_TOP)_%/eco.png: build/$(ECO_TOP)_%/stamps/image
+	@echo "== $(ECO_TOP)_$* image"
+	@python3 flow/eco_image.py $(call eco_dir,$*)/6_final.gds $(KLAYOUT_LAYERS) build/$(ECO_TOP)/6_final.def \
+	  $(call eco_dir,$*)/6_final.def $(CURDIR)/$@ 900
+.PRECIOUS: build/$(ECO_TOP)_%/stamps/image build/$(ECO_TOP)_%/eco.png
+$(foreach name,$(ECOS),$(eval eco-$(name)-image: $(call eco_dir,$(name))/eco.png))
