@@ -263,10 +263,13 @@ routed netlists alone.
      - result
    * - ``make bench BENCH_ONLY=bist``
      - RTL
-     - ``+test=bist``, and ``+test=bist_fault`` with read bit 5 of tag macro
-       1 of ``u_slice2`` stuck, which passes only if that macro's bit alone
-       is set
-     - both pass, 2,685 cycles (S8)
+     - ``+test=bist +bist_fault_map``: five marches in which macro ``i``
+       reads bit 5 stuck when bit ``k`` of ``i+1`` is set, each of which
+       must set exactly those macros' ``BIST_FAIL`` bits, then a clean
+       march; and ``+test=bist_fault`` with read bit 5 of tag macro 1 of
+       ``u_slice2`` stuck, which passes only if that macro's bit alone is set
+     - both pass, 2,685 cycles a march (S8; the fail map on RTL in the bench
+       runs of release 1.1)
    * - the sign-off ``gatesim`` check, in ``make signoff``
      - synthesized and routed netlists of both levels
      - the same two runs, from four start states (three seeds and all ones)
@@ -292,5 +295,7 @@ Not covered:
 - No capture cycle and no ATPG pattern set has been run, so the scan's fault
   coverage is not known. The bench holds ``scan_en``, ``test_mode`` and
   ``scan_in`` low.
-- The fault run covers one macro (tag macro 1 of ``u_slice2``). The other 21
-  fail bits are seen only at 0 in the passing run.
+- Every macro has a distinct nonzero code over the five coded marches, so
+  a fail bit that names the wrong macro, or two swapped bits, changes the map
+  in at least one march. The coded marches were run on RTL and, in the
+  four-state simulator, on the synthesized netlists.
