@@ -1357,7 +1357,7 @@ is the first such change.
 - The new logic is the patched netlist's gates behind those inputs, back to
   nets whose function the released netlist already has. Each such reuse is
   proved by the same sweep. For ``BI_COUNT`` this is 373 gates and 17
-  registers, and 121 register inputs are reconnected.
+  registers, and 127 register inputs are reconnected.
 - The stage opens the released routed database, takes out the fill, adds the
   cells and reconnects the inputs. Released gates and buffers that then drive
   nothing are removed. Each new cell starts at the mean position of the cells
