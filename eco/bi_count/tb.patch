@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -68,6 +68,7 @@
@@ -8,6 +9,7 @@
        "tb/snoop_filter_tb.sv"
      ],
      "inc": [],
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -116,8 +116,10 @@
@@ -142,7 +144,8 @@
  - Parameter values of ``PENDING_DEPTH`` other than the default.
  - The order in which a slice serves its lookups. ``retry_overflow`` gives its
    reads and hits to the model in the order of their responses, so the PLRU
---- /dev/null
+diff -ruN a/tb/bi_count_cases.sv b/tb/bi_count_cases.sv
+--- a/tb/bi_count_cases.sv
 +++ b/tb/bi_count_cases.sv
 @@ -0,0 +1,472 @@
 +module bi_count_cases (
@@ -617,6 +620,7 @@
 +    snoop_filter_tb.case_end();
 +  endtask
 +endmodule
+diff -ruN a/tb/snoop_filter_tb.sv b/tb/snoop_filter_tb.sv
 --- a/tb/snoop_filter_tb.sv
 +++ b/tb/snoop_filter_tb.sv
 @@ -99,6 +99,8 @@
@@ -670,3 +674,15 @@
    endtask
  
    // MAIN
+diff -ruN a/tb/xcheck/xcheck_tb.sv b/tb/xcheck/xcheck_tb.sv
+--- a/tb/xcheck/xcheck_tb.sv
++++ b/tb/xcheck/xcheck_tb.sv
+@@ -7,7 +7,7 @@
+   localparam int    RESPONSE_LIMIT = 1000;  // clk cycles
+   localparam int    META_LATENCY   = 4;
+   localparam real   RESET_NS       = 50.0;
+-  localparam [31:0] ID_VALUE       = 32'h5346_0001;
++  localparam [31:0] ID_VALUE       = 32'h5346_0002;
+ 
+   // CLOCKS
+   logic clk = 1'b0;

@@ -36,7 +36,12 @@ def judge(text, returncode):
 def macro_models(config_path):
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
-    return [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+    # Included files add their macros too; a configuration names them from the project's root.
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    models = [model for name in included for model in macro_models(name)]
+    return models + [model for macro in config.get("macro", []) for model in macro.get("model", [])]
 
 
 def cell_models(out):
@@ -71,6 +76,7 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--netlist", nargs="*",
                         help="gate-level run: these netlists in place of the RTL, with the kit's cell models")
+    parser.add_argument("--bench", default=BENCH, help="the four-state bench, by default the released one")
     parser.add_argument("--plusarg", action="append", default=[], help="one more plusarg for the run")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for compile and run")
     args = parser.parse_args()
@@ -84,7 +90,7 @@ def main():
         sources = cell_models(out / "cells") + list(args.netlist)
     else:
         sources = list(design["files"])
-    sources += macro_models(args.config) + [BENCH]
+    sources += macro_models(args.config) + [args.bench]
     missing = [name for name in sources if not pathlib.Path(name).exists()]
     if missing:
         print("XCHECK FAIL: missing sources: " + " ".join(missing))
