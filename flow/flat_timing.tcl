@@ -1,10 +1,13 @@
 # INPUTS
 # The top and the slice as routed, each with its own extracted parasitics. Any missing file stops the
-# run before anything is read.
+# run before anything is read. FLAT_TOP_RESULTS names another routed copy of the top, such as an ECO's,
+# and FLAT_OUT another folder for the reports.
 set top $::env(FLAT_TOP)
 set block $::env(FLAT_BLOCK)
-set netlists [list build/$block/6_final.v build/$top/6_final.v]
-set spefs [list build/$block/6_final.spef build/$top/6_final.spef]
+set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_RESULTS) : "build/$top"}]
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat"}]
+set netlists [list build/$block/6_final.v $top_results/6_final.v]
+set spefs [list build/$block/6_final.spef $top_results/6_final.spef]
 set constraints constraints/$top/$::env(MODE).sdc
 foreach file [concat $netlists $spefs [list $constraints]] {
   if {![file exists $file]} {
@@ -38,7 +41,7 @@ if {![llength $copies]} {
 # PARASITICS
 # The top's file, then the slice's once for each copy under that copy's instance. Every driver must
 # then have its wires.
-read_spef build/$top/6_final.spef
+read_spef $top_results/6_final.spef
 foreach copy $copies {
   read_spef -path $copy build/$block/6_final.spef
 }
@@ -83,7 +86,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 
 # REPORTS
 # Each report must hold a path with its slack; an empty one stops the run.
-file mkdir build/flat
+file mkdir $out
 proc checked_report {file args} {
   {*}$args > $file
   set handle [open $file]
@@ -94,7 +97,7 @@ proc checked_report {file args} {
   }
 }
 foreach corner $corners {
-  set prefix build/flat/$::env(MODE)_$corner
+  set prefix $out/$::env(MODE)_$corner
   checked_report ${prefix}_setup.rpt report_checks -path_delay max -corner $corner -group_path_count 20 \
     -fields {slew cap input fanout} -digits 1
   checked_report ${prefix}_hold.rpt report_checks -path_delay min -corner $corner -group_path_count 20 \

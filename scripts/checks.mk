@@ -110,3 +110,62 @@ unit-cells: build/snoop_filter/units/1_synth_units.v
 
 unit-cells-test:
 	python3 scripts/test_unit_cells.py
+
+# ECO'D TOP
+# The checks above on a functional ECO's top, build/snoop_filter_NAME from make eco, with the released
+# slice: make eco-NAME-scan-shift, -xcheck, -ir-sum, -floorplan-check and -flat, or all five with
+# make eco-NAME-checks, which runs each one and fails if any failed.
+ECO_CHECKS := scan-shift xcheck ir-sum floorplan-check flat
+
+eco-%-checks:
+	@status=0; \
+	for check in $(ECO_CHECKS); do $(MAKE) eco-$*-$$check || status=1; done; \
+	exit $$status
+
+# The top's chains and the slices' 48 through the ECO'd netlist, which must still hold 60 ports.
+eco-%-scan-shift:
+	@test -n '$(SCAN_SIM)' || { echo "eco-$*-scan-shift: SCAN_SIM is not set"; exit 1; }
+	python3 scripts/scan_shift.py --top snoop_filter --chains 60 --netlist build/snoop_filter_$*/6_final.v \
+	  --netlist build/snoop_slice/6_final.v $(SCAN_MODELS) --sim '$(SCAN_SIM)' --out build/scan/snoop_filter_$* \
+	  --report build/scan/snoop_filter_$*.txt
+
+# The ECO'd top runs the four-state bench of the patched copy, which expects the ECO's ID.
+eco-%-xcheck:
+	@test -n '$(FOURSTATE_SIM)' || { echo "eco-$*-xcheck: FOURSTATE_SIM is not set"; exit 1; }
+	python3 tb/xcheck/run_xcheck.py --sim '$(FOURSTATE_SIM)' --seed $(XCHECK_SEED) --out build/xcheck/routed_$* \
+	  --config signoff/snoop_filter_$*.toml --bench build/snoop_filter_$*/src/tb/xcheck/xcheck_tb.sv \
+	  --netlist build/snoop_slice/6_final.v build/snoop_filter_$*/6_final.v
+
+# The slice's own run with the ECO'd top's, which make signoff writes to build/signoff/snoop_filter_NAME.
+eco-%-ir-sum:
+	@mkdir -p build/irsum
+	python3 scripts/check_ir_sum.py --slice build/signoff/snoop_slice/report.json \
+	  --top build/signoff/snoop_filter_$*/report.json > build/irsum/ir_sum_$*.txt 2>&1; \
+	status=$$?; cat build/irsum/ir_sum_$*.txt; exit $$status
+
+# The released top is checked on its detailed placement (3_2_place.def). The ECO stage edits the routed
+# database and writes no placement of its own, so the ECO'd top is read from its routed DEF
+# (6_final.def), which also holds the clock tree, the repair buffers and the fill.
+eco-%-floorplan-check:
+	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter_$*/6_final.def \
+	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef \
+	    build/snoop_slice/views/abstract.lef \
+	  --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl
+
+# Flat timing as make flat runs it, with the ECO'd top's netlist and parasitics, into build/flat_NAME.
+.PRECIOUS: build/flat_%/stamp build/flat_%/timing.txt
+eco_flat_env = $(flat_env) FLAT_TOP_RESULTS=build/snoop_filter_$(1) FLAT_OUT=build/flat_$(1)
+build/flat_%/stamp: build/snoop_slice/6_final.v build/snoop_slice/6_final.spef build/snoop_filter_%/6_final.v \
+    build/snoop_filter_%/6_final.spef flow/flat_timing.tcl flow/flat_reference.tcl constraints/snoop_filter.sdc \
+    $(wildcard constraints/snoop_filter/*.sdc) FORCE
+	@flow/stamp.py $@ --text '$(call eco_flat_env,$*) $(kit_settings)' $(filter-out FORCE,$^)
+build/flat_%/timing.txt: build/flat_%/stamp
+	@mkdir -p build/flat_$*/logs
+	@for mode in $(snoop_filter_MODES); do \
+	  echo "== flat_$* $$mode"; \
+	  $(call eco_flat_env,$*) MODE=$$mode $(LAYOUT) flow/flat_timing.tcl > build/flat_$*/logs/$$mode.log 2>&1 \
+	    || { tail -20 build/flat_$*/logs/$$mode.log; exit 1; }; \
+	done
+	@grep -h "^FLAT" $(foreach mode,$(snoop_filter_MODES),build/flat_$*/logs/$(mode).log) > $@
+eco-%-flat: build/flat_%/timing.txt
+	@grep " wns \| registers to registers " $<
