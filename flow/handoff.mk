@@ -1,9 +1,14 @@
 # HAND-OFF
 # The top as one hardened block, its four slices inside, in build/handoff. Every view is read back by
-# the tool that will use it, and a view that fails its read-back fails the target.
-.PHONY: handoff handoff-test
+# the tool that will use it, and a view that fails its read-back fails the target. The same rules make
+# an ECO's views when HANDOFF, HANDOFF_RESULTS and HANDOFF_REVISION name its folders (eco-NAME-handoff).
+.PHONY: handoff handoff-views handoff-test handoff-pins-test
 
 HANDOFF := build/handoff
+HANDOFF_RESULTS := build/snoop_filter
+HANDOFF_REVISION :=
+# Only for an ECO: the released abstract whose pins the ECO's must keep
+HANDOFF_PINS_REFERENCE :=
 HANDOFF_RUN ?= unrecorded
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := $(snoop_filter_MODES)
@@ -17,12 +22,18 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/snoop_filter_$(mode).
 HANDOFF_NETLISTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v)
 HANDOFF_FILES := $(HANDOFF)/snoop_filter.gds $(HANDOFF)/snoop_filter.lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-HANDOFF_CHECKS := $(HANDOFF)/reports/views.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/reports/sdc_$(mode).txt)
+HANDOFF_CHECKS := $(HANDOFF)/reports/views.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/reports/sdc_$(mode).txt) \
+  $(if $(HANDOFF_PINS_REFERENCE),$(HANDOFF)/reports/lef_pins.txt)
 
-top_env = $(call level_env,snoop_filter)
-handoff_stamp = flow/stamp.py $@ --text '$(foreach level,$(LEVELS),$(call level_env,$(level))) $(kit_settings)' \
-  $(filter-out FORCE,$^)
-top_routed = build/snoop_filter/6_final.odb build/snoop_filter/6_final.spef
+# Where each level's routed results are read
+handoff_results = $(if $(filter snoop_filter,$(1)),$(HANDOFF_RESULTS),build/$(1))
+handoff_eco_env = $(if $(filter-out build/snoop_filter,$(HANDOFF_RESULTS)),RESULTS=$(HANDOFF_RESULTS) \
+  REPORTS=$(HANDOFF_RESULTS)/reports)
+
+top_env = $(call level_env,snoop_filter)$(if $(handoff_eco_env), $(handoff_eco_env))
+handoff_stamp = flow/stamp.py $@ --text '$(foreach level,$(LEVELS),$(call level_env,$(level))) $(kit_settings)$(if \
+  $(handoff_eco_env), $(handoff_eco_env))' $(filter-out FORCE,$^)
+top_routed = $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef
 top_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call macro_libs,snoop_filter,$(corner)))
 
 # One step as a shell command, with its log in build/handoff/logs; the log's tail shows on a failure.
@@ -31,14 +42,14 @@ handoff_step = mkdir -p $(HANDOFF)/logs $(HANDOFF)/work $(HANDOFF)/reports; echo
 
 # LAYOUT
 # The flow's GDS already holds the slices' layouts; the copy is checked for them.
-$(HANDOFF)/stamps/gds: build/snoop_filter/6_final.gds scripts/handoff_gds.py FORCE
+$(HANDOFF)/stamps/gds: $(HANDOFF_RESULTS)/6_final.gds scripts/handoff_gds.py FORCE
 	@$(handoff_stamp)
 $(HANDOFF)/snoop_filter.gds: $(HANDOFF)/stamps/gds
-	@$(call handoff_step,gds,python3 scripts/handoff_gds.py build/snoop_filter/6_final.gds $@ --top snoop_filter \
+	@$(call handoff_step,gds,python3 scripts/handoff_gds.py $(HANDOFF_RESULTS)/6_final.gds $@ --top snoop_filter \
 	  --block snoop_slice --copies 4)
 
 # ABSTRACT
-$(HANDOFF)/stamps/lef: build/snoop_filter/6_final.odb $(layout_kit) flow/handoff_lef.tcl scripts/mend_lef.py FORCE
+$(HANDOFF)/stamps/lef: $(HANDOFF_RESULTS)/6_final.odb $(layout_kit) flow/handoff_lef.tcl scripts/mend_lef.py FORCE
 	@$(handoff_stamp)
 $(HANDOFF)/snoop_filter.lef: $(HANDOFF)/stamps/lef
 	@$(call handoff_step,lef,$(top_env) LEF_OUT=$(HANDOFF)/work/abstract.lef STRAPS_OUT=$(HANDOFF)/work/straps.txt \
@@ -47,16 +58,17 @@ $(HANDOFF)/snoop_filter.lef: $(HANDOFF)/stamps/lef
 	  --obstructions $(HANDOFF_OBSTRUCTIONS) --supply-layers $(HANDOFF_SUPPLY_LAYERS))
 
 # NETLISTS
-$(HANDOFF)/stamps/netlists: $(foreach level,$(LEVELS),build/$(level)/6_final.v) FORCE
+$(HANDOFF)/stamps/netlists: $(foreach level,$(LEVELS),$(call handoff_results,$(level))/6_final.v) FORCE
 	@$(handoff_stamp)
 $(HANDOFF_NETLISTS): $(HANDOFF)/stamps/netlists
 	@echo "== handoff $(notdir $@)"
-	@cp build/$(basename $(notdir $@))/6_final.v $@
+	@cp $(call handoff_results,$(basename $(notdir $@)))/6_final.v $@
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's file comes from the same rules. Each is
 # still extracted in a session of its own with its corner's libraries, and the manifest compares them.
-$(HANDOFF)/stamps/spef: $(foreach level,$(LEVELS),build/$(level)/6_final.odb) $(layout_kit) flow/handoff_spef.tcl FORCE
+$(HANDOFF)/stamps/spef: $(foreach level,$(LEVELS),$(call handoff_results,$(level))/6_final.odb) $(layout_kit) \
+    flow/handoff_spef.tcl FORCE
 	@$(handoff_stamp)
 $(HANDOFF_SPEFS) &: $(HANDOFF)/stamps/spef
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -84,7 +96,7 @@ $(HANDOFF_SDCS) $(HANDOFF)/work/model.sdc &: $(HANDOFF)/stamps/sdc
 # TIMING MODELS
 # Each corner in a session of its own, since with several loaded the fast model would take the slow
 # clock-to-output.
-$(HANDOFF)/stamps/lib: build/snoop_filter/6_final.odb $(HANDOFF)/work/model.sdc \
+$(HANDOFF)/stamps/lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF)/work/model.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/snoop_filter_$(corner).spef) $(layout_kit) flow/handoff_model.tcl \
     $(top_libs) FORCE
 	@$(handoff_stamp)
@@ -126,9 +138,30 @@ $(HANDOFF)/stamps/manifest: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_m
 $(HANDOFF)/MANIFEST: $(HANDOFF)/stamps/manifest
 	@echo "== handoff manifest"
 	@python3 scripts/handoff_manifest.py --commit $(HANDOFF_COMMIT) --run '$(HANDOFF_RUN)' \
-	  --corners $(HANDOFF_CORNERS) --checks $(HANDOFF_CHECKS) --out $@ $(HANDOFF_FILES)
+	  $(if $(HANDOFF_REVISION),--revision $(HANDOFF_REVISION)) --corners $(HANDOFF_CORNERS) --checks $(HANDOFF_CHECKS) \
+	  --out $@ $(HANDOFF_FILES)
 
+handoff-views: $(HANDOFF)/MANIFEST
+
+# The released top's views, then each ECO's.
 handoff: $(HANDOFF)/MANIFEST
+	@status=0; \
+	for name in $(ECOS); do $(MAKE) eco-$$name-handoff || status=1; done; \
+	exit $$status
+
+# ECO VIEWS
+# The ECO'd top's views in build/handoff_NAME, read back as the released ones are. Its abstract must
+# also keep the released abstract's pins, since the chip around the block is not routed again.
+eco-%-handoff: $(HANDOFF)/snoop_filter.lef
+	@$(MAKE) handoff-views HANDOFF=build/handoff_$* HANDOFF_RESULTS=build/$(ECO_TOP)_$* HANDOFF_REVISION=$* \
+	  HANDOFF_PINS_REFERENCE=$(HANDOFF)/snoop_filter.lef
+
+$(HANDOFF)/stamps/lef_pins: $(HANDOFF)/snoop_filter.lef $(HANDOFF_PINS_REFERENCE) scripts/compare_lef_pins.py FORCE
+	@$(handoff_stamp)
+$(HANDOFF)/reports/lef_pins.txt: $(HANDOFF)/stamps/lef_pins
+	@$(call handoff_step,lef_pins,python3 scripts/compare_lef_pins.py $(HANDOFF_PINS_REFERENCE) \
+	  $(HANDOFF)/snoop_filter.lef)
+	@grep -h "^LEF\|^CHECK" $(HANDOFF)/logs/lef_pins.log > $@
 
 # BROKEN VIEWS
 # Each read-back on a copy broken on purpose must fail.
@@ -136,3 +169,8 @@ handoff-test: $(HANDOFF_FILES)
 	@echo "== handoff test"
 	@python3 scripts/handoff_test.py --out $(HANDOFF)/test --lef $(HANDOFF)/snoop_filter.lef --libs $(HANDOFF_LIBS) \
 	  --sdcs $(HANDOFF_SDCS) --check-views '$(call readback_views,{lef},{libs})' --check-sdc '$(call readback_sdc,{sdc})'
+
+# The pin comparison on broken copies of the released abstract, each of which must fail.
+handoff-pins-test: $(HANDOFF)/snoop_filter.lef
+	@echo "== handoff pins test"
+	@python3 scripts/test_compare_lef_pins.py --lef $< --out $(HANDOFF)/test/pins

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--checks", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--revision", help="the functional ECO whose top the views were made from")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
     files = [pathlib.Path(name) for name in args.files]
@@ -88,6 +89,11 @@ def main():
         f"commit  {args.commit}",
         f"run     {args.run}",
         "",
+    ]
+    if args.revision:
+        lines[0:1] = [f"snoop_filter hand-off of ECO {args.revision}: the released top's routed database after the "
+                      "ECO stage,", "as one hardened block with its four snoop_slice copies inside"]
+    lines += [
         "FILES",
         "Each file below was made from the inputs of that commit, by that run or by an earlier one on the",
         "same inputs, since a step is redone only when the content of its inputs changes.",
