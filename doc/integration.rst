@@ -16,6 +16,30 @@ changes no input of the flow, and both levels passed the release bars there
 earlier layout of the top (flow commit 010b91c), whose pins and slice are the
 same, and are kept with those runs' names.
 
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``BI_COUNT`` as an ECO on the routed top of release 1.0
+(S19 and E1 in the run records). The die, the ports, every pin's shape and
+layer, the pin order, the outline and the slices are those of release 1.0,
+and its LEF is the same file. The ECO moved no released cell.
+
+Integration must take again:
+
+- the top's routed netlist and GDS (457 cells added, 316 removed),
+- the top's SPEF, since 1,208 nets were routed again,
+- the Liberty views of the block, because the timing from ``apb_paddr``,
+  ``apb_psel`` and ``apb_pwrite`` to the register that captures the access
+  changed with the wider address decode, and the port budgets of the
+  stand-alone SDC count from reference pins chosen on the ECO'd top,
+- the scan patterns of top chain 6, which holds 485 flops and now shifts
+  out the complement of its 1.0 pattern.
+
+It keeps the LEF, the pins, the outline and the slices' views. ``make
+handoff`` writes both revisions' views, those of release 1.1 in
+``build/handoff_bi_count``.
+
 Views
 -----
 

@@ -371,6 +371,37 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 12,517
+   * - E1
+     - top, ECO
+     - d0eff8b with ``eco/bi_count``
+     - ECO stage on the top of 1.0, routed
+     - +40.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 100,541
+   * - S18
+     - top, ECO
+     - d0eff8b with ``eco/bi_count``
+     - whole sign-off of E1, SIGNOFF FAIL on ``levels`` (no slice run in the
+       build)
+     - +62.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - S19
+     - top, ECO
+     - d0eff8b with ``eco/bi_count``
+     - whole sign-off of E1 with the slice's run S11 in the build
+     - see ``eco_bi_count.rst``
+     - 0
+     - see ``eco_bi_count.rst``
+     - 0
+     - 0 beyond stock
+     - 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -435,6 +466,13 @@ lists ``u_meta.open_seq`` under ``[[retimed]]``, and both passed. The layout is 
 closing run's. F6's flat script counts the port budgets from the top's own
 registers, which moved the flat hold at FF from -2.3 ps (F5) to +7.7 ps.
 
+E1 is the ECO of release 1.1 (``BI_COUNT``) on the release build of 1.0, and
+S18 and S19 its whole sign-off runs with ``--record``
+(``eco_bi_count.rst``). S18 found no sign-off run of the slice in the build,
+because only the levels' layouts had been copied into it, so it failed
+``levels`` and counted each slice by its Liberty alone in ``power`` (26.4 mW
+against 166.8). S19 ran with the slice's run S11 in place.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -447,7 +485,6 @@ n/r: not recorded by that run. Records:
   RTL as Yosys reads it.
 - ``reset_and_ports.rst``: S3 to S6, the reset bypass that synthesis built
   with a redundant term, and the port buffer that repair removed.
-- ``signoff_excerpts.rst``: the verdict lines and worst paths of S5 and S6.
 - ``flat_hold.rst``: F3, the ten worst flat hold paths at FF and the slice
   boundary against its budgets.
 - ``handoff.rst``: H1 and the reset ports without a start point.
@@ -457,3 +494,6 @@ n/r: not recorded by that run. Records:
 - ``release.rst``: the release run, F6, S11 to S17 and H3.
 - ``bench_compile.rst``: the CI time-out on the bench's compile, and the
   fork split that ended it.
+- ``eco_bi_count.rst``: E1, S18 and S19, the ECO of release 1.1.
+- ``signoff_excerpts.rst``: the worst paths and main items of the release
+  runs of 1.0 (S16, S17) and of the ECO (S19).
