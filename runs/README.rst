@@ -395,10 +395,11 @@ estimate. Area is the die.
    * - S19
      - top, ECO
      - d0eff8b with ``eco/bi_count``
-     - whole sign-off of E1 with the slice's run S11 in the build
-     - see ``eco_bi_count.rst``
+     - whole sign-off of E1 with the slice's run S11 in the build, SIGNOFF
+       PASS
+     - +62.3 (sign-off)
      - 0
-     - see ``eco_bi_count.rst``
+     - +6.2 (sign-off)
      - 0
      - 0 beyond stock
      - 100,541

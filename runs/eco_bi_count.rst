@@ -199,5 +199,12 @@ Mutants on the patched RTL and bench (S18): 28 of 30 caught (93.3%, bar
 ones release 1.0 lists in ``tb/README.rst`` (``top_rx_fifo.sv:51`` and
 ``top_host_input.sv:86``).
 
+S19, the whole run with the slice's run S11 in the build, ended in SIGNOFF
+PASS with 30 checks passed, ``levels`` included. Its worst setup at SS is
++62.3 ps (``bi_count[0]`` to ``bi_count[5]``), hold at FF +6.2 ps on the
+released path from ``host_req_data[46]``, shift setup +4,163 ps, power
+166.8 mW and drop 1.434% (VDD) and 2.079% (VSS). S18 had read 26.4 mW,
+counting the slices by their Liberty alone.
+
 Not run: the ECO stage and S19 from a clean checkout of the release
 commit, and ``signoff run --release`` on the ECO configuration.
