@@ -182,8 +182,9 @@ Own checks and hand-off
   source must take again.
 - Floorplan and scan check on the routed DEF: 26 of 26, longest chain 485
   (at most 500), chains 468 to 485 (within 10%), no SLVT cell.
-- Summed drop of the slice (S11) and the ECO'd top (S18): 1.749% on VDD
-  and 2.489% on VSS, at most 3%.
+- Summed drop of the slice (S11) and the ECO'd top: 1.749% on VDD and
+  2.489% on VSS with S18, whose top counted no slice power, and 1.756% and
+  2.540% with S19, at most 3%.
 - Four-state reset check on the routed netlists with the patched bench: no
   unknown control output. With the released bench it fails on the ID read
   (0x53460002), as it should.
@@ -203,8 +204,8 @@ S19, the whole run with the slice's run S11 in the build, ended in SIGNOFF
 PASS with 30 checks passed, ``levels`` included. Its worst setup at SS is
 +62.3 ps (``bi_count[0]`` to ``bi_count[5]``), hold at FF +6.2 ps on the
 released path from ``host_req_data[46]``, shift setup +4,163 ps, power
-166.8 mW and drop 1.434% (VDD) and 2.079% (VSS). S18 had read 26.4 mW,
-counting the slices by their Liberty alone.
+166.8 mW and drop 1.441% (VDD) and 2.130% (VSS). S18 had read 26.4 mW
+and 1.434% and 2.079%, counting the slices by their Liberty alone.
 
 Not run: the ECO stage and S19 from a clean checkout of the release
 commit, and ``signoff run --release`` on the ECO configuration.
