@@ -68,6 +68,7 @@
       "tb/host_agent.sv",
       "tb/device_agent.sv",
       "tb/memory_agent.sv",
+      "tb/bi_count_cases.sv",
       "tb/snoop_filter_tb.sv"
     ],
     "inc": [],

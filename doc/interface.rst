@@ -426,8 +426,9 @@ value of the last completed one, or 0 if none has completed since
    * - 0x00
      - ``ID``
      - pclk
-     - [31:0] 0x53460001 in release 1.0 and 0x53460002 in release 1.1, read
-       only
+     - [31:0] 0x53460001 in release 1.0 and 0x53460002 from release 1.1 on,
+       read only. Release 1.2 has 1.1's registers and behaviour, so it reads
+       0x53460002 too, and software needs no new case for it.
    * - 0x04
      - ``STATUS``
      - core
@@ -469,9 +470,10 @@ value of the last completed one, or 0 if none has completed since
    * - 0x20
      - ``BI_COUNT``
      - core
-     - release 1.1 only: [15:0] back-invalidate transfers on ``host_bi_``,
-       saturating at 0xFFFF; a write clears it, whatever its data. Bits
-       [31:16] read 0. In release 1.0 the offset is not in the table.
+     - from release 1.1 on: [15:0] back-invalidate transfers on
+       ``host_bi_``, saturating at 0xFFFF; a write clears it, whatever its
+       data. Bits [31:16] read 0. In release 1.0 the offset is not in the
+       table.
 
 BIST start is refused, and ``bist_refused`` set, unless every table and queue
 is empty and initialization has ended.

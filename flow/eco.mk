@@ -2,10 +2,11 @@
 # A change after hand-off: its RTL and bench patches in eco/NAME are applied to a copy under
 # build/snoop_filter_NAME/src, that copy is synthesized, and the ECO stage edits the released top's
 # routed database into build/snoop_filter_NAME. The released RTL, constraints and stages stay as
-# they are.
+# they are. ECOS names the changes to build, and NAME_SCAN_CHAIN_OF the register whose top chain takes a
+# change's new registers.
 .PHONY: eco
 
-ECOS := bi_count
+ECOS ?=
 ECO_TOP := snoop_filter
 
 eco_dir = build/$(ECO_TOP)_$(1)
@@ -55,8 +56,7 @@ build/$(ECO_TOP)_%/eco_change.tcl: build/$(ECO_TOP)_%/stamps/change
 
 # ECO STAGE
 # From the released top's routed database to the ECO'd top's database, DEF, netlist and parasitics.
-# New registers join the scan chain that holds the register named here.
-bi_count_SCAN_CHAIN_OF := u_apb_regs.xaddr[2]$$_DFFE_PP_
+# New registers join the scan chain that holds the register that NAME_SCAN_CHAIN_OF names.
 build/$(ECO_TOP)_%/stamps/eco: build/$(ECO_TOP)_%/eco_change.tcl build/$(ECO_TOP)/6_final.odb $(layout_kit) flow/eco.tcl \
     $$(call level_sdcs,$(ECO_TOP)) $$(call corner_libs,$(ECO_TOP)) FORCE
 	@flow/stamp.py $@ --text '$(call eco_env,$*) $(kit_settings) $($*_SCAN_CHAIN_OF)' $(filter-out FORCE,$^)

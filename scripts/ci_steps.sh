@@ -68,15 +68,6 @@ step xcheck 10 make xcheck
 step signoff-top 90 signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out "$logs/signoff_top"
 step signoff-slice 10 signoff run signoff/snoop_slice.toml --only lock,design -j "$jobs" --out "$logs/signoff_slice"
 
-# ECO DESIGN AND BENCH
-# The patched copy of the RTL and bench, then the ECO configuration on it.
-if step eco-source 5 make build/snoop_filter_bi_count/src/design.json; then
-  step signoff-eco 15 signoff run signoff/snoop_filter_bi_count.toml --only lock,design,bench -j "$jobs" \
-    --out "$logs/signoff_eco"
-else
-  blocked signoff-eco eco-source
-fi
-
 # SLICE LAYOUT
 # Synthesis through global placement with its checks and the equivalence
 # proof, then detailed placement for the checks that need legal cells.

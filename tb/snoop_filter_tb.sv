@@ -99,6 +99,8 @@ module snoop_filter_tb;
     .scan_out        (scan_out)
   );
 
+  bi_count_cases u_bi_count (.clk(clk), .pclk(pclk), .rst_n(rst_n), .bi_valid(host_bi_valid), .bi_ready(host_bi_ready));
+
   // REGISTER MAP
   // Pending entries a slice holds, as the specification sets PENDING_DEPTH
   localparam int PENDING_DEPTH = 15;
@@ -111,7 +113,7 @@ module snoop_filter_tb;
   localparam bit [11:0] REG_ECC_UNCORR    = 12'h014;
   localparam bit [11:0] REG_ERR_INJECT    = 12'h018;
   localparam bit [11:0] REG_POISON_CLEAR  = 12'h01C;
-  localparam bit [31:0] ID_VALUE          = 32'h5346_0001;
+  localparam bit [31:0] ID_VALUE          = 32'h5346_0002;
 
   localparam int STATUS_INIT_DONE      = 0;
   localparam int STATUS_BIST_BUSY      = 1;
@@ -1186,6 +1188,7 @@ module snoop_filter_tb;
     fork case_park_every_entry(); join
     fork case_inflight_one_free(); join
     fork case_meta_queue_full(); join
+    fork u_bi_count.cases(); join
   endtask
 
   // addresses outside the map and unaligned ones end with pslverr
@@ -1202,7 +1205,7 @@ module snoop_filter_tb;
     expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'h0, "ECC_CORRECTED after reset");
     expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'h0, "ECC_UNCORRECTABLE after reset");
     expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT arm after reset");
-    bad = '{12'h020, 12'h024, 12'h100, 12'hFFC, 12'h001, 12'h006, 12'h00B};
+    bad = '{12'h022, 12'h024, 12'h100, 12'hFFC, 12'h001, 12'h006, 12'h00B};
     foreach (bad[i]) begin
       apb_access(1'b0, bad[i], 32'h0, data, error, completed);
       if (!completed || !error) fail($sformatf("read of %h: completed %0d pslverr %0d", bad[i], completed, error));
@@ -2318,6 +2321,7 @@ module snoop_filter_tb;
       if (host.state_of(line) != 2'd0) void'(device.request(DEV_WRITE, {14'd0, line}));
     end
     wait_quiet(20000);
+    u_bi_count.expect_count("BI_COUNT after the workload");
     case_end();
   endtask
 
@@ -3573,6 +3577,7 @@ module snoop_filter_tb;
     expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'h0, {what, ": ECC_CORRECTED"});
     expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'h0, {what, ": ECC_UNCORRECTABLE"});
     expect_register(REG_ERR_INJECT, 32'h1, 32'h0, {what, ": ERR_INJECT arm"});
+    u_bi_count.expect_count({what, ": BI_COUNT"});
   endtask
 
   // MAIN

@@ -16,7 +16,7 @@ module apb_regs (
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        xreq,
-  output logic [2:0]  xaddr,
+  output logic [3:0]  xaddr,
   output logic        xwrite,
   output logic [31:0] xwdata,
   input  logic        xack,
@@ -24,7 +24,7 @@ module apb_regs (
   input  logic        xerr
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5346_0002;
 
   // ACCESS DECODE
   // An access starts in its setup cycle, or in its first access cycle when
@@ -37,8 +37,9 @@ module apb_regs (
   logic waiting;                    // a core register access is open
 
   assign start      = apb_psel && !apb_pready && !waiting;
-  assign addr_ok    = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0);
-  assign is_id      = (apb_paddr[4:2] == 3'd0);
+  assign addr_ok    = (apb_paddr[11:6] == 6'd0) && (apb_paddr[1:0] == 2'd0)
+                   && (!apb_paddr[5] || (apb_paddr[4:2] == 3'd0));
+  assign is_id      = (apb_paddr[5:2] == 4'd0);
   assign local_done = !addr_ok || is_id || !core_rst_n;
 
   // ACKNOWLEDGE SYNCHRONIZER
@@ -65,7 +66,7 @@ module apb_regs (
   // synchronized request, so they need no synchronizer.
   always_ff @(posedge pclk) begin
     if (start) begin
-      xaddr  <= apb_paddr[4:2];
+      xaddr  <= apb_paddr[5:2];
       xwrite <= apb_pwrite;
       xwdata <= apb_pwdata;
     end

@@ -4,7 +4,7 @@ module core_regs (
   input  logic        rst_n,
   input  logic        xrst_n,
   input  logic        xreq,
-  input  logic [2:0]  xaddr,
+  input  logic [3:0]  xaddr,
   input  logic        xwrite,
   // Register fields end at bit 17, so bits 31 to 18 are never read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -22,6 +22,7 @@ module core_regs (
   input  logic [3:0]  ecc_uncorrectable,
   input  logic        proto_err,
   input  logic [3:0]  inj_done,
+  input  logic        bi_sent,
   output logic        bist_start,
   output logic        tracking_lost,
   output logic [3:0]  inj_arm,
@@ -34,13 +35,14 @@ module core_regs (
   output logic [7:0]  pc_set
 );
 
-  localparam logic [2:0] ADDR_STATUS       = 3'd1;
-  localparam logic [2:0] ADDR_CONTROL      = 3'd2;
-  localparam logic [2:0] ADDR_BIST_FAIL    = 3'd3;
-  localparam logic [2:0] ADDR_ECC_CORR     = 3'd4;
-  localparam logic [2:0] ADDR_ECC_UNCORR   = 3'd5;
-  localparam logic [2:0] ADDR_ERR_INJECT   = 3'd6;
-  localparam logic [2:0] ADDR_POISON_CLEAR = 3'd7;
+  localparam logic [3:0] ADDR_STATUS       = 4'd1;
+  localparam logic [3:0] ADDR_CONTROL      = 4'd2;
+  localparam logic [3:0] ADDR_BIST_FAIL    = 4'd3;
+  localparam logic [3:0] ADDR_ECC_CORR     = 4'd4;
+  localparam logic [3:0] ADDR_ECC_UNCORR   = 4'd5;
+  localparam logic [3:0] ADDR_ERR_INJECT   = 4'd6;
+  localparam logic [3:0] ADDR_POISON_CLEAR = 4'd7;
+  localparam logic [3:0] ADDR_BI_COUNT     = 4'd8;
 
   // REQUEST SYNCHRONIZER
   // Either reset clears this half of the crossing.
@@ -186,6 +188,21 @@ module core_regs (
     end
   end
 
+  // BACK-INVALIDATE COUNTER
+  // bi_sent marks a transfer of the cycle before, so a write keeps the
+  // transfers of its own cycle and the one before, as the error counters do.
+  logic [15:0] bi_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bi_count <= 16'd0;
+    end else if (write && (xaddr == ADDR_BI_COUNT)) begin
+      bi_count <= {15'd0, bi_sent};
+    end else if (bi_sent && (bi_count != 16'hffff)) begin
+      bi_count <= bi_count + 16'd1;
+    end
+  end
+
   // ERROR INJECTION
   logic       inject_write;
   logic [1:0] inj_slice;
@@ -251,6 +268,9 @@ module core_regs (
       end
       ADDR_ERR_INJECT: begin
         read_value = {4'd0, inj_bit_b, inj_bit_a, inj_macro, inj_slice, inj_double, (inj_arm != 4'd0)};
+      end
+      ADDR_BI_COUNT: begin
+        read_value = {6'd0, bi_count};
       end
       default: begin
         read_value = 22'd0;

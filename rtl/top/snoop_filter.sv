@@ -93,12 +93,13 @@ module snoop_filter (
 
   // REGISTERS
   logic        cross_req;
-  logic [2:0]  cross_addr;
+  logic [3:0]  cross_addr;
   logic        cross_write;
   logic [31:0] cross_wdata;
   logic        cross_ack;
   logic [31:0] cross_rdata;
   logic        cross_err;
+  logic        bi_sent;                 // a back-invalidate transferred in the cycle before
 
   logic        status_init_done;
   logic        status_idle;
@@ -161,6 +162,7 @@ module snoop_filter (
     .ecc_uncorrectable (ecc_uncorrectable),
     .proto_err         (proto_err),
     .inj_done          (inj_done),
+    .bi_sent           (bi_sent),
     .bist_start        (bist_start),
     .tracking_lost     (tracking_lost),
     .inj_arm           (inj_arm),
@@ -249,7 +251,6 @@ module snoop_filter (
   );
 
   // BACK-INVALIDATE ACKNOWLEDGE
-  logic         bi_sent;
   logic [6:0]   bi_sent_id;
   logic [3:0]   ack_valid;
   logic [4:0]   ack_entry;

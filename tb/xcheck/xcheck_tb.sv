@@ -7,7 +7,7 @@ module xcheck_tb;
   localparam int    RESPONSE_LIMIT = 1000;  // clk cycles
   localparam int    META_LATENCY   = 4;
   localparam real   RESET_NS       = 50.0;
-  localparam [31:0] ID_VALUE       = 32'h5346_0001;
+  localparam [31:0] ID_VALUE       = 32'h5346_0002;
 
   // CLOCKS
   logic clk = 1'b0;
