@@ -492,7 +492,8 @@ Scan has 12 chains in each slice and 12 in the top's own logic, at most 500
 flops each and within 10% of one another at each level. The slices' 48 chains
 come out as top ports. In ``shift`` mode both clocks run at 10 ns from the
 tester. A chain that passes between ``pclk`` and ``clk`` flops does so
-through a lockup latch. The reset synchronizer flops are not on chains.
+through a lockup latch. The reset synchronizer flops are not on chains, and
+neither are the top's spare flops (Spare cells).
 
 Slice ports
 -----------
@@ -928,6 +929,123 @@ Channels, blockages, taps and halos
   route keeps back 25% of M2 and M3 and 15% of the layers above. Top signals
   never cross a slice (none runs over one in the routed top).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the top's band holds groups of spare cells, so that a small
+change after hand-off can be made in the metal and via layers alone. The
+stage ``2_4_spares`` places them after the power grid and before global
+placement.
+
+The kinds follow the cells that the 1.1 change took (E1). Its 373 gates and
+17 registers were 86 inverters, 84 ``AO32x1``, 101 other AND-OR and OR-AND
+gates, 83 AND and OR gates of two to five inputs, 13 ``NAND2x1`` and
+``NOR2x1``, 6 inverting complex gates and 17 ``DFFHQNx1``, which the ECO
+stage placed as their scan twin ``SDFHx1``. Synthesis built the counter's
+increment from AND-OR gates, so 1.1 used no XOR. A group holds one of each
+class that a small fix needs, plus an XOR, which saves three or four gates on
+a counter or parity bit.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - master
+     - count
+     - use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - inversion, the complement of a mux select
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - AND and OR functions with the inverters
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - AND and OR functions with the inverters
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - inverting complex gate, a mux with an inverter
+   * - ``AO32x1_ASAP7_75t_R``
+     - 1
+     - hold, load or clear of a register bit, the gate that 1.1 used most
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 mux with one of the inverters (the kit has no mux cell)
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - counter and parity bits
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a long or loaded net, or delay for hold
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register, the scan twin of the flops that synthesis uses
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the group low
+
+One group serves one register bit with a synchronous clear or load, up to
+three mux bits (``AO22``, ``AO32``, and ``AOI22`` with an inverter) and one
+XOR bit. A byte-wide change takes three groups or more, and a change the size
+of 1.1 a dozen or more, or a functional ECO as in 1.1. A group's 14 cells are
+5.89 um wide together. They stand in one row with a free site after each
+cell, 6.64 um in all.
+
+- Band. From the core's south edge at y = 1.08 um to the slices' south edge
+  at 118.752 um, across the core's 359.37 um. Under the slices the rows stop
+  6.48 um short, and in the channels and end gaps they run up to the slices'
+  edge.
+- Pitch. The groups stand on a grid of 10 columns by 3 rows, 35.94 um by
+  39.22 um, each centred on the middle of its grid cell. Every point of the
+  band is then within 26.6 um of a grid point. The stage takes the free
+  stretch of row nearest each grid point that holds the whole group, so a
+  group moves off its point where a register file or a tap stands there. We
+  hold every top register to within 30 um of a group's centre, in a straight
+  line.
+- Total. 30 groups of 13 spares and one tie cell are 390 spares and 30 tie
+  cells, 420 cells, or 1.7% of the top's 24,625 own cells of release 1.0.
+  They take 48 um2, 0.1% of the band.
+- Connection. Every input of a group, the flop's clock, data, scan input and
+  scan enable included, is tied to the group's ``TIELOx1``. Outputs stay
+  open. The flop loads no clock tree and stays off the scan chains, so the
+  chains' lengths and balance are those of the logic alone. Its clock pin is
+  an unclocked register pin in timing.
+- Protection. Spares and tie cells are placed ``FIXED`` and marked
+  don't-touch with their tie nets. Placement goes round them, and repair,
+  the clock tree, hold fixing and fill leave them alone. The ECO stage's
+  removal of dead logic passes them by.
+- Names. A group's cells are ``spare_gNN_KIND_I`` with its tie cell
+  ``spare_gNN_tie`` on net ``spare_gNN_low``, where ``NN`` counts the groups
+  from the south-west corner along each row of the grid.
+
+The floorplan and scan check holds the spares to this plan on the placed
+and the routed DEF: 30 groups of the kinds above, each cell ``FIXED`` and on
+the routed DEF where it stood after placement, every input on its group's tie
+net and every output open, no spare on a chain, and every top register within
+30 um of a group's centre.
+
+A metal-only change takes spares as follows.
+
+- The change script clears a spare's don't-touch mark, moves its inputs from
+  the tie net to the change's nets and sets the mark again. Its ``[frozen]``
+  table keeps ``base_layers`` and lists the spares it took under ``except``.
+- A spare flop's clock joins the clock leaf net of the nearest register on
+  the same clock, so that it arrives within that leaf's skew. Its scan input
+  and enable stay tied, so it stays off the chains. It has no reset pin, so a
+  reset is built into its data with the ``AO32`` or the ``AOI22``.
+- A path into a spare flop must meet the 10 ps hold margin without new
+  cells. The group's two buffers are there for that, and the change's run
+  record gives the path's hold slack at FF.
+
+The slice has no spares. Its outline is sized from its own cells at 54%
+utilization, and the four copies share one master, so every spare in the
+slice would be four. A change in a slice is made as 1.1 was made at the
+top, by a functional ECO on the slice's routed database that places new
+cells in its free sites. The slice's abstract keeps its pins, and the top
+then takes the slice's new views and GDS. Since the top's tree is balanced
+against the slice's clock insertion, the flat timing is run again after any
+slice change.
+
 Power grid
 ----------
 
@@ -1342,7 +1460,11 @@ Changes after hand-off
 A change that is asked for after hand-off reaches the routed top as a
 functional ECO. The released RTL, constraints and layout scripts stay as they
 are, so ``make`` still rebuilds the released layout. Release 1.1 (``BI_COUNT``)
-is the first such change.
+was the first such change, made on the routed top of 1.0. Release 1.2 folds
+it into the RTL and respins the top, and reads the same ``ID`` as 1.1
+(Interface, registers), because its registers and behaviour are 1.1's. No
+change is pending, so the repository holds no ECO patch, and the stage below stays as
+the block's ECO flow for the next one.
 
 - The RTL change and the bench change are patches in ``eco/NAME``. Make copies
   ``rtl/``, ``tb/`` and the design description to
@@ -1377,6 +1499,7 @@ is the first such change.
   pin shapes, pin order, outline and placement. The removed released cells are
   listed by name under ``except``.
 
-The released layout holds no spare cells, because spares were not planned, so
-a metal-only change is not possible on it. Every ECO places new cells and
-changes the base layers.
+The layouts of 1.0 and 1.1 hold no spare cells, so a change on them places
+new cells and changes the base layers. From 1.2 a small change at the top can
+take the spare cells instead (Spare cells) and leave the base layers as they
+are.

@@ -113,7 +113,9 @@ while {[llength $pending] > 0} {
       incr loads
     }
   }
-  if {$loads > 0 || $driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+  # A spare whose inputs a change took back from its tie cell stays where it is.
+  if {$loads > 0 || $driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]
+      || [string match spare_* [$driver getName]]} {
     continue
   }
   foreach iterm [$driver getITerms] {

@@ -103,11 +103,11 @@ endef
 # Every layout stage reads the kit script and the tools' own settings.
 layout_kit = flow/kit.tcl $(LAYOUT_SETTINGS)
 kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
-STAMPS := synth floorplan scan pdn gpl place cts grt route fill final gds timing final_timing routed_image assembly_image ir views image checks \
+STAMPS := synth floorplan scan pdn spares gpl place cts grt route fill final gds timing final_timing routed_image assembly_image ir views image checks \
   equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
-  build/%/2_3_pdn.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
+  build/%/2_3_pdn.odb build/%/2_4_spares.odb build/%/3_1_place_gp.odb build/%/3_2_place.odb build/%/4_1_cts.odb build/%/5_1_grt.odb build/%/5_2_route.odb \
   build/%/5_3_fill.odb build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef \
   build/%/6_final.gds build/%/views/abstract.lef build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib
 stamp = flow/stamp.py $@ --text '$(call level_env,$*) $(kit_settings)' $(filter-out FORCE,$^)
@@ -138,12 +138,23 @@ build/%/stamps/pdn: build/%/2_2_scan.odb $(layout_kit) flow/$$*/pdn.tcl FORCE
 build/%/2_3_pdn.odb: build/%/stamps/pdn
 	$(call run_stage,2_3_pdn,$(LAYOUT) flow/$*/pdn.tcl)
 
+# SPARE CELLS
+# The top's spare groups stand fixed in its band before placement. The slice has none, and its placement
+# starts from the power grid.
+snoop_slice_PLACE_START = 2_3_pdn
+snoop_filter_PLACE_START = 2_4_spares
+build/%/stamps/spares: build/%/2_3_pdn.odb $(layout_kit) flow/$$*/spares.tcl FORCE
+	@$(stamp)
+build/%/2_4_spares.odb: build/%/stamps/spares
+	$(call run_stage,2_4_spares,$(LAYOUT) flow/$*/spares.tcl)
+	@grep -h "^SPARES" build/$*/logs/2_4_spares.log > build/$*/reports/spares.txt
+
 # GLOBAL PLACEMENT, PORTS AND SCAN CHAINS
-build/%/stamps/gpl: build/%/2_3_pdn.odb $(layout_kit) flow/place_global.tcl flow/scan_stitch.tcl \
+build/%/stamps/gpl: build/%/$$($$*_PLACE_START).odb $(layout_kit) flow/place_global.tcl flow/scan_stitch.tcl \
     flow/$$*/pins.tcl FORCE
 	@$(stamp)
 build/%/3_1_place_gp.odb: build/%/stamps/gpl
-	$(call run_stage,3_1_place_gp,$(LAYOUT) flow/place_global.tcl)
+	$(call run_stage,3_1_place_gp,PLACE_START=$($*_PLACE_START) $(LAYOUT) flow/place_global.tcl)
 
 # DETAILED PLACEMENT
 build/%/stamps/place: build/%/3_1_place_gp.odb $(layout_kit) flow/place_detail.tcl FORCE
@@ -326,6 +337,8 @@ $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_1_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-scan: build/$(level)/2_2_scan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-pdn: build/$(level)/2_3_pdn.odb))
+snoop_filter-spares: build/snoop_filter/2_4_spares.odb
+.PHONY: snoop_filter-spares
 $(foreach level,$(LEVELS),$(eval $(level)-gpl: build/$(level)/3_1_place_gp.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_2_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/4_1_cts.odb))

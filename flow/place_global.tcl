@@ -1,5 +1,5 @@
 source flow/kit.tcl
-open_stage 2_3_pdn
+open_stage $::env(PLACE_START)
 
 # DENSITY
 # Cells may fill the free rows up to ten points over their own share of them, and to 40% at least.

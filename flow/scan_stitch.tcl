@@ -16,8 +16,9 @@ foreach clock [all_clocks] {
   }
 }
 set flops {}
+# Spare flops have their clock tied off and stay off the chains.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
     if {![dict exists $domain [$inst getName]]} {
       error "scan flop [$inst getName] has no clock"
