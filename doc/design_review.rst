@@ -195,3 +195,78 @@ Second review
        pending entry only when it must wait, and one that finds the table
        full waits in the slice's retry buffer.
      - ``directed/hits_with_full_pending``; ``+test=hotslice``
+
+Spare cells (release 1.2)
+-------------------------
+
+The spare-cell plan (Specification, Spare cells) was reviewed in the same way
+before its stage was written, against the statement of work and the asks of
+the respin, by reading the plan and the kit's cell views. Small trials on a
+one-group netlist (timing, the tree builder, equivalence) backed P1 and P6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A metal-only change clocks the spare flop from a leaf 66 ps later than
+       the launching register at FF and feeds it through one ``AO22``: hold
+       reads -14.4 ps, and the change cannot add a hold buffer. The plan also
+       said nothing of the flop's scan pins, its reset or the don't-touch
+       mark, which stops an edit with an error.
+     - high
+     - A second ``BUFx2`` in each group for hold, and a procedure for taking
+       a spare: clear and restore the mark, clock from the nearest register's
+       leaf, keep scan input and enable tied, build the reset into the data,
+       and record the path's hold slack at FF.
+     - Stage ``2_4_spares`` (two buffers a group); floorplan and scan check,
+       item ``spares/kinds``
+   * - P2
+     - The check's rules named no failing case, and "each cell FIXED" did not
+       hold a spare to its place.
+     - medium
+     - The routed DEF's spares are compared with the placed DEF's, and the
+       check's tests break each rule once.
+     - ``scripts/test_check_floorplan.py``
+   * - P3
+     - The plan's count of 1.1's cells added up to 321 of 390, and called the
+       17 new registers ``DFFHQNx1`` while the chain took them.
+     - medium
+     - The count is complete (373 gates, 17 registers placed as ``SDFHx1``)
+       and each class maps onto a spare kind, with a group's capacity stated.
+     - Specification, Spare cells
+   * - P4
+     - The ECO stage removes released gates that drive nothing once a change
+       is wired. A spare whose inputs a change took would be removed with
+       them, and the section on later changes still said the layout had no
+       spares.
+     - medium
+     - The removal passes ``spare_*`` cells by, and the section says which
+       layouts hold spares.
+     - ``flow/eco.tcl``; Specification, Changes after hand-off
+   * - P5
+     - With the band taken to the slices' row halo (112.27 um), a register in
+       a channel mouth at 118.6 um lies 30.7 um from the nearest group.
+     - low
+     - The band runs to the slices' south edge (118.752 um), the grid's
+       rows are 39.22 um apart, and every point is within 26.6 um of a grid
+       point.
+     - Floorplan and scan check, item ``spares/spread``
+   * - P6
+     - Each spare flop's clock pin is an unclocked register pin in timing,
+       30 in all, and may fail a check for unconstrained pins.
+     - low
+     - The plan states it. Sign-off's ``constrained`` check is run on the
+       layout with spares.
+     - Sign-off ``constrained``
+   * - P7
+     - A change in a slice can move its clock insertion, against which the
+       top's tree was balanced, and nothing asked for new flat timing.
+     - low
+     - Flat timing is run again after any slice change.
+     - Specification, Spare cells

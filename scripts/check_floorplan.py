@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -27,11 +28,27 @@ WEST_PORTS = r"apb_.*|clk|pclk|rst_n|presetn|test_mode|scan_en|scan_in\[\d+\]|sc
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 TOP_SLICE_CHAINS = 4 * 12
 UNCHAINED_FLOPS = {"snoop_slice": None, "snoop_filter": r"u_rst_\w+[./].*"}  # reset synchronizers only
+SPARE_GROUPS = {"snoop_slice": 0, "snoop_filter": 30}
+SPARE_KINDS = {  # kind in the cell name: master, cells in a group
+    "inv": ("INVx2_ASAP7_75t_R", 2),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 2),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 2),
+    "aoi22": ("AOI22x1_ASAP7_75t_R", 1),
+    "ao32": ("AO32x1_ASAP7_75t_R", 1),
+    "ao22": ("AO22x1_ASAP7_75t_R", 1),
+    "xor2": ("XOR2x1_ASAP7_75t_R", 1),
+    "buf": ("BUFx2_ASAP7_75t_R", 2),
+    "flop": ("SDFHx1_ASAP7_75t_R", 1),
+}
+SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+SPARE_REACH_UM = 30.0  # every top register to the centre of some group, in a straight line
 
 FLOP = re.compile(r"(S?DFF|SDF)")
 SCAN_FLOP = re.compile(r"SDF")
 LOCKUP = re.compile(r"DLL\w*")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"spare_")
+SPARE_NAME = re.compile(r"spare_g(\d\d)_(?:([a-z0-9]+)_\d+|tie)")
 
 
 class Report:
@@ -351,9 +368,15 @@ def check_scan(report, level, design, masters):
     report.item("scan/balance", shortest > 0 and longest <= (1 + CHAIN_SPREAD) * shortest,
                 f"chains of {shortest} to {longest} flops, within {CHAIN_SPREAD:.0%}")
     flops = {name for name, c in design.components.items() if FLOP.match(c.master)}
+    spares = {name for name in flops if SPARE.match(name)}
+    set_apart = spares - chained
+    planned = SPARE_GROUPS[level] * SPARE_KINDS["flop"][1]
     allowed = UNCHAINED_FLOPS[level]
-    loose = sorted(name for name in flops - chained if not (allowed and re.fullmatch(allowed, name.replace("\\", ""))))
-    report.item("scan/coverage", not loose, f"{len(chained)} of {len(flops)} flops on chains, {len(loose)} left off" + (f", first {loose[0]}" if loose else ""))
+    synchronizers = {name for name in flops - chained - spares if allowed and re.fullmatch(allowed, name.replace("\\", ""))}
+    loose = sorted(flops - chained - spares - synchronizers)
+    report.item("scan/coverage", not loose and len(set_apart) == planned,
+                f"{len(chained)} of {len(flops)} flops on chains, {len(set_apart)} spare flops set apart ({planned} planned), "
+                f"{len(synchronizers)} reset synchronizer flops, {len(loose)} left off" + (f", first {loose[0]}" if loose else ""))
     if level == "snoop_filter":
         missing = []
         for slot in range(TOP_SLICE_CHAINS):
@@ -366,6 +389,140 @@ def check_scan(report, level, design, masters):
             if source is None or ("PIN", f"scan_out[{port}]") not in netlist.next_stops(source):
                 missing.append(f"{block}/scan_out[{chain}] to scan_out[{port}]")
         report.item("scan/slices", not missing, f"{len(missing)} slice chain ends not joined to their ports" + (f", first {missing[0]}" if missing else ""))
+    return chained
+
+
+# SPARE CELLS
+
+def spare_groups(design, planned):
+    """Spare and tie cells by group number, and the spare_ cells that belong to no planned group."""
+    groups, stray = {}, []
+    for name in design.components:
+        if not SPARE.match(name):
+            continue
+        found = SPARE_NAME.fullmatch(name)
+        if found and int(found[1]) < planned and (found[2] is None or found[2] in SPARE_KINDS):
+            groups.setdefault(int(found[1]), []).append(name)
+        else:
+            stray.append(name)
+    return groups, sorted(stray)
+
+
+def pins_of(master, direction):
+    return [pin for pin, spec in master.pins.items() if spec.direction == direction and spec.use not in ("POWER", "GROUND")]
+
+
+def first(faults):
+    return f", first {faults[0]}" if faults else ""
+
+
+def check_spares(report, level, design, masters, chained):
+    planned = SPARE_GROUPS[level]
+    groups, stray = spare_groups(design, planned)
+    cells = sorted(name for names in groups.values() for name in names)
+    per_group = 1 + sum(count for _, count in SPARE_KINDS.values())
+    absent = [f"spare_g{number:02d}" for number in range(planned) if number not in groups]
+    report.item("spares/count", not absent and not stray and len(cells) == planned * per_group,
+                f"{len(groups)} of {planned} groups, {len(cells)} of {planned * per_group} spare and tie cells, "
+                f"{len(stray)} other spare_ cells" + (f", no {absent[0]}" if absent else "") + first(stray))
+
+    # Kinds and masters
+    faults = []
+    for number in range(planned):
+        prefix = f"spare_g{number:02d}"
+        expected = {f"{prefix}_tie": SPARE_TIE}
+        expected |= {f"{prefix}_{kind}_{index}": master for kind, (master, count) in SPARE_KINDS.items() for index in range(count)}
+        present = set(groups.get(number, []))
+        faults += [f"{name} is missing" for name in sorted(expected.keys() - present)]
+        faults += [f"{name} is not in the plan" for name in sorted(present - expected.keys())]
+        faults += [f"{name} is {design.components[name].master}, not {expected[name]}"
+                   for name in sorted(present & expected.keys()) if design.components[name].master != expected[name]]
+    mix = ", ".join(f"{count} {kind}" for kind, (_, count) in SPARE_KINDS.items())
+    report.item("spares/kinds", not faults, f"{len(faults)} cells missing, unplanned or of another master{first(faults)}"
+                if faults else f"every group holds {mix} and a tie cell, of the planned masters")
+
+    status = [f"{name} ({design.components[name].status})" for name in cells + stray if design.components[name].status != "FIXED"]
+    report.item("spares/fixed", bool(cells) and not status,
+                f"{len(status)} of {len(cells) + len(stray)} spare and tie cells not FIXED{first(status)}" if cells else "no spare cell")
+
+    # Tie nets
+    netlist = Netlist(design, masters)
+    faults, inputs = [], 0
+    for number, names in sorted(groups.items()):
+        tie_net = f"spare_g{number:02d}_low"
+        expected = set()
+        for name in names:
+            tie = name.endswith("_tie")
+            for pin in pins_of(masters[design.components[name].master], "OUTPUT" if tie else "INPUT"):
+                expected.add((name, pin))
+                inputs += not tie
+                net = netlist.net_of.get((name, pin))
+                if net != tie_net:
+                    faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
+        if tie_net in design.nets:
+            faults += [f"{tie_net} also reaches {owner}/{pin}" for owner, pin in sorted(set(design.nets[tie_net].connections) - expected)]
+    if faults:
+        detail = f"{len(faults)} pins off their tie net or tie nets reaching other pins, first {faults[0]}"
+    else:
+        detail = f"{inputs} spare inputs, each on its own group's tie net, which holds nothing else" if inputs else "no spare input"
+    report.item("spares/inputs", inputs > 0 and not faults, detail)
+
+    outputs, wired = 0, []
+    for name in cells:
+        if name.endswith("_tie"):
+            continue
+        for pin in pins_of(masters[design.components[name].master], "OUTPUT"):
+            outputs += 1
+            if (name, pin) in netlist.net_of:
+                wired.append(f"{name}/{pin} on {netlist.net_of[(name, pin)]}")
+    report.item("spares/outputs", outputs > 0 and not wired,
+                f"{len(wired)} of {outputs} spare outputs connected{first(wired)}" if outputs else "no spare output")
+
+    spare_flops = sorted(name for name in cells + stray if FLOP.match(design.components[name].master))
+    on_chain = [name for name in spare_flops if name in chained]
+    report.item("spares/scan", bool(spare_flops) and not on_chain,
+                f"{len(on_chain)} of {len(spare_flops)} spare flops on a scan chain{first(on_chain)}" if spare_flops else "no spare flop")
+
+    # Reach from every register
+    centres = {}
+    for number, names in groups.items():
+        boxes = [box_of(design.components[name], masters[design.components[name].master]) for name in names]
+        centres[number] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                           (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    registers = sorted(name for name, c in design.components.items() if FLOP.match(c.master) and not SPARE.match(name))
+    unplaced = [name for name in registers if design.components[name].status == "UNPLACED"]
+    if not centres or not registers or unplaced:
+        report.item("spares/spread", False, f"{len(centres)} groups, {len(registers)} registers, {len(unplaced)} unplaced{first(unplaced)}")
+        return
+    worst = (-1.0, "", 0)
+    for name in registers:
+        box = box_of(design.components[name], masters[design.components[name].master])
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, number = min((math.hypot(x - centre[0], y - centre[1]), number) for number, centre in centres.items())
+        worst = max(worst, (distance, name, number))
+    distance, name, number = worst
+    report.item("spares/spread", distance <= SPARE_REACH_UM,
+                f"{len(registers)} registers, the farthest {name} {distance:.1f} um from the centre of spare_g{number:02d}, "
+                f"at most {SPARE_REACH_UM:.0f} um")
+
+
+def check_spares_kept(report, design, placed):
+    before = {name: c for name, c in placed.components.items() if SPARE.match(name)}
+    after = {name: c for name, c in design.components.items() if SPARE.match(name)}
+    faults = [f"{name} is missing" for name in sorted(before.keys() - after.keys())]
+    faults += [f"{name} is new" for name in sorted(after.keys() - before.keys())]
+    for name in sorted(before.keys() & after.keys()):
+        old, new = before[name], after[name]
+        if (old.master, old.status, old.x, old.y, old.orient) != (new.master, new.status, new.x, new.y, new.orient):
+            faults.append(f"{name} was {old.master} {old.status} at ({old.x:.3f}, {old.y:.3f}) {old.orient}, "
+                          f"is {new.master} {new.status} at ({new.x:.3f}, {new.y:.3f}) {new.orient}")
+    report.item("spares/placed", bool(before) and not faults,
+                f"{len(before)} spare and tie cells in the placed DEF, {len(faults)} moved, missing or new here{first(faults)}")
+
+
+def check_no_spares(report, design):
+    found = sorted(name for name in design.components if SPARE.match(name))
+    report.item("spares/none", not found, f"{len(found)} spare_ cells in the slice{first(found)}")
 
 
 # LAYERS AND THRESHOLD VOLTAGE
@@ -403,7 +560,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow-mk", required=True)
     parser.add_argument("--floorplan", required=True, help="the level's floorplan script")
+    parser.add_argument("--placed", help="the top's placed DEF, whose spare cells a routed DEF must keep where they stand")
     args = parser.parse_args()
+    if args.placed and args.level == "snoop_slice":
+        parser.error("the slice has no spare cells to compare")
 
     report = Report()
     try:
@@ -424,7 +584,16 @@ def main():
             check_slice_macros(report, design, masters, core)
         else:
             check_top_slices(report, design, masters, core)
-        check_scan(report, args.level, design, masters)
+        chained = check_scan(report, args.level, design, masters)
+        if args.level == "snoop_slice":
+            check_no_spares(report, design)
+        else:
+            check_spares(report, args.level, design, masters, chained)
+        if args.placed:
+            placed = read_def(args.placed)
+            if placed.name != args.level:
+                raise Unreadable(f"{args.placed} holds {placed.name}, not {args.level}")
+            check_spares_kept(report, design, placed)
         check_layers(report, args.level, design)
         check_threshold(report, design, masters)
     except (Unreadable, OSError, ValueError, KeyError, IndexError) as fault:

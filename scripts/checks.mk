@@ -71,12 +71,15 @@ ir-sum-test:
 	python3 scripts/test_check_ir_sum.py
 
 # FLOORPLAN AND SCAN TARGETS
-# Each level's placed DEF and flow settings against the floorplan and scan targets. CI runs the slice
-# alone, at detailed placement of its own flow.
+# Each level's placed DEF and flow settings against the floorplan and scan targets, then the top's
+# routed DEF, whose spare cells must stand where they stood at placement. CI runs the slice alone, at
+# detailed placement of its own flow.
 .PHONY: floorplan-check
 
 FLOORPLAN_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 FLOORPLAN_CELL_LEF := $(addprefix $(FLOORPLAN_LEF_DIR)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+FLOORPLAN_TOP_LEF := $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef \
+  $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef build/snoop_slice/views/abstract.lef
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --level snoop_slice --def build/snoop_slice/3_2_place.def \
@@ -84,11 +87,13 @@ floorplan-check:
 	  --flow-mk flow/flow.mk --floorplan flow/snoop_slice/floorplan.tcl; \
 	slice=$$?; \
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/3_2_place.def \
-	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef \
-	    build/snoop_slice/views/abstract.lef \
-	  --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
+	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
 	top=$$?; \
-	test $$slice -eq 0 && test $$top -eq 0
+	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/6_final.def \
+	  --placed build/snoop_filter/3_2_place.def \
+	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
+	routed=$$?; \
+	test $$slice -eq 0 && test $$top -eq 0 && test $$routed -eq 0
 
 # UNIT CELLS
 # The top's own cells by unit. SYNTH_UNITS, from tools/tools.mk, builds the
@@ -143,14 +148,13 @@ eco-%-ir-sum:
 	  --top build/signoff/snoop_filter_$*/report.json > build/irsum/ir_sum_$*.txt 2>&1; \
 	status=$$?; cat build/irsum/ir_sum_$*.txt; exit $$status
 
-# The released top is checked on its detailed placement (3_2_place.def). The ECO stage edits the routed
-# database and writes no placement of its own, so the ECO'd top is read from its routed DEF
-# (6_final.def), which also holds the clock tree, the repair buffers and the fill.
+# The ECO stage edits the released routed database and writes no placement of its own, so the ECO'd top
+# is read from its routed DEF (6_final.def), which also holds the clock tree, the repair buffers and the
+# fill. Its spare cells are held to the released top's placement.
 eco-%-floorplan-check:
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter_$*/6_final.def \
-	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef \
-	    build/snoop_slice/views/abstract.lef \
-	  --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl
+	  --placed build/snoop_filter/3_2_place.def \
+	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl
 
 # Flat timing as make flat runs it, with the ECO'd top's netlist and parasitics, into build/flat_NAME.
 .PRECIOUS: build/flat_%/stamp build/flat_%/timing.txt

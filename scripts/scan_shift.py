@@ -27,6 +27,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^(DLL|DHL)")
+SPARE_FLOP = re.compile(r"spare_g\d\d_flop_\d+")  # tied off and kept off the chains
 
 
 class Unreadable(Exception):
@@ -592,7 +593,8 @@ def main():
         say("SCAN SHIFT FAIL: netlist not traced")
         return finish(2)
 
-    # Coverage of every module reached: each scan flop on exactly one chain of its own module.
+    # Coverage of every module reached: each scan flop on exactly one chain of its own module, and each
+    # spare flop on none.
     coverage_faults = []
     for module in [top] + [modules[name] for name in sorted({instance.cell for instance in top.instances} & set(modules))]:
         owners = {}
@@ -601,14 +603,19 @@ def main():
                 for flop in chain.flops:
                     owners.setdefault(flop.name, []).append(port_bit)
         flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
-        loose = [flop.name for flop in flops if flop.name not in owners]
+        on_chain = [flop.name for flop in flops if flop.name in owners]
+        spares = {flop.name for flop in flops if SPARE_FLOP.fullmatch(flop.name)}
+        loose = [flop.name for flop in flops if flop.name not in owners and flop.name not in spares]
         shared = [name for name, bits in owners.items() if len(bits) > 1]
-        say(f"Scan flops in {module.name}: {len(flops)}, on a chain {len(flops) - len(loose)}, on none {len(loose)}, "
-            f"on several {len(shared)}")
+        chained_spares = [name for name in on_chain if name in spares]
+        say(f"Scan flops in {module.name}: {len(flops)}, on a chain {len(on_chain)}, on none {len(loose)}, "
+            f"on several {len(shared)}, spare flops set apart {len(spares) - len(chained_spares)}")
         if loose:
             coverage_faults.append(f"{module.name}: on no chain: {' '.join(loose[:5])}")
         if shared:
             coverage_faults.append(f"{module.name}: on several chains: {' '.join(shared[:5])}")
+        if chained_spares:
+            coverage_faults.append(f"{module.name}: spare flops on a chain: {' '.join(chained_spares[:5])}")
 
     # BREAK
     breaks = {}

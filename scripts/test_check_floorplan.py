@@ -13,38 +13,66 @@ TOP = ["settings/halo", "settings/channel", "settings/aspect", "outline/aspect",
        "pins/order", "slices/channels", "slices/north", "slices/orientation", "scan/chains", "scan/balance",
        "scan/coverage", "scan/slices", "layers/supply"]
 
-# (case, level, floorplan settings, exit code, checks that must fail)
+EVERY = None  # every check that is not listed as failing must pass
+
+# (case, level, floorplan settings, placed DEF to compare with, exit code, checks that must fail, checks that must pass)
 RUNS = [
-    ("bad_slice.def", "snoop_slice", "floorplan.tcl", 1, SLICE),
-    ("columns_slice.def", "snoop_slice", "floorplan.tcl", 1, ["macros/columns"]),
-    ("count_slice.def", "snoop_slice", "floorplan.tcl", 1, ["macros/count"]),
-    ("unread_slice.def", "snoop_slice", "floorplan.tcl", 2, ["unreadable"]),
-    ("no_such.def", "snoop_slice", "floorplan.tcl", 2, ["unreadable"]),
-    ("bad_top.def", "snoop_filter", "top_floorplan.tcl", 1, TOP),
-    ("order_top.def", "snoop_filter", "top_floorplan.tcl", 1, ["slices/order"]),
-    ("missing_top.def", "snoop_filter", "top_floorplan.tcl", 1, ["slices/placed"]),
+    ("bad_slice.def", "snoop_slice", "floorplan.tcl", None, 1, SLICE, ["spares/none"]),
+    ("columns_slice.def", "snoop_slice", "floorplan.tcl", None, 1, ["macros/columns"], []),
+    ("count_slice.def", "snoop_slice", "floorplan.tcl", None, 1, ["macros/count"], []),
+    ("unread_slice.def", "snoop_slice", "floorplan.tcl", None, 2, ["unreadable"], []),
+    ("no_such.def", "snoop_slice", "floorplan.tcl", None, 2, ["unreadable"], []),
+    ("spare_slice.def", "snoop_slice", "floorplan.tcl", None, 1, ["spares/none"], []),
+    ("bad_top.def", "snoop_filter", "top_floorplan.tcl", None, 1, TOP, []),
+    ("order_top.def", "snoop_filter", "top_floorplan.tcl", None, 1, ["slices/order"], []),
+    ("missing_top.def", "snoop_filter", "top_floorplan.tcl", None, 1, ["slices/placed"], []),
+    ("spares_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 0, [], EVERY),
+    ("spares_top.def", "snoop_filter", "good_top_floorplan.tcl", "spares_top.def", 0, [], EVERY),
+    ("spares_top.def", "snoop_filter", "good_top_floorplan.tcl", "no_such.def", 2, ["unreadable"], []),
+    ("spare_missing_top.def", "snoop_filter", "good_top_floorplan.tcl", "spares_top.def", 1,
+     ["spares/count", "spares/kinds", "spares/placed"], EVERY),
+    ("spare_moved_top.def", "snoop_filter", "good_top_floorplan.tcl", "spares_top.def", 1, ["spares/placed"], EVERY),
+    ("spare_placed_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/fixed"], EVERY),
+    ("spare_output_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/outputs"], EVERY),
+    ("spare_input_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/inputs"], EVERY),
+    ("spare_chain_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1,
+     ["spares/scan", "spares/inputs", "spares/outputs", "scan/coverage", "scan/balance"], EVERY),
+    ("spare_kinds_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/kinds"], EVERY),
+    ("spare_far_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/spread"], EVERY),
 ]
 
 
 def main():
     faults = []
-    for case, level, settings, code, failing in RUNS:
+    for case, level, settings, placed, code, failing, passing in RUNS:
         command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", level,
-                   "--def", str(CASES / case), "--lef", str(CASES / "cells.lef"),
+                   "--def", str(CASES / case), "--lef", str(CASES / "cells.lef"), str(CASES / "spares.lef"),
                    "--flow-mk", str(CASES / "flow.mk"), "--floorplan", str(CASES / settings)]
+        if placed:
+            command += ["--placed", str(CASES / placed)]
+            case = f"{case} against {placed}"
         run = subprocess.run(command, capture_output=True, text=True, timeout=120)
         failed = {line.split()[1].rstrip(":") for line in run.stdout.splitlines() if line.startswith("FAIL ")}
+        passed = {line.split()[1].rstrip(":") for line in run.stdout.splitlines() if line.startswith("PASS ")}
         missed = [name for name in failing if name not in failed]
+        if passing is EVERY:
+            wrong = sorted(failed - set(failing))
+        else:
+            wrong = [name for name in passing if name not in passed]
         if run.returncode != code:
             faults.append(f"{case}: exit {run.returncode}, expected {code}")
         if missed:
             faults.append(f"{case}: passed where it must fail: {', '.join(missed)}")
+        if wrong:
+            faults.append(f"{case}: did not pass where it must: {', '.join(wrong)}")
         if run.stderr.strip():
             faults.append(f"{case}: {run.stderr.strip().splitlines()[-1]}")
-        print(f"{'ok' if run.returncode == code and not missed else 'WRONG'} {case}: exit {run.returncode}, {len(failed)} checks failed")
+        print(f"{'ok' if run.returncode == code and not missed and not wrong else 'WRONG'} {case}: exit {run.returncode}, "
+              f"{len(failed)} checks failed" + (f" ({', '.join(sorted(failed))})" if 0 < len(failed) <= 5 else ""))
     for fault in faults:
         print(f"FAULT {fault}")
-    print(f"FLOORPLAN CHECK TEST {'FAIL' if faults else 'PASS'}: {len(RUNS)} broken cases")
+    print(f"FLOORPLAN CHECK TEST {'FAIL' if faults else 'PASS'}: {len(RUNS)} runs, "
+          f"{sum(1 for entry in RUNS if entry[4] != 0)} of them on broken input")
     return 1 if faults else 0
 
 

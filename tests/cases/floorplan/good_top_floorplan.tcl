@@ -1,0 +1,3 @@
+set row_halo 1.0
+set channel 4.0
+set aspect 1.3
