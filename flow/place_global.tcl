@@ -50,6 +50,36 @@ foreach bterm [$block getBTerms] {
 reserve_routing
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
+
+# INPUT BUFFERS
+# The placer may pull an input port's buffer across the die toward its load. The wire between pin and
+# buffer is held from repair, and at 268 um the port's driving cell gave the buffer 0.38 ns of slew at SS,
+# over the 0.32 ns limit (the top's scan_in[57] to a slice in the east). A buffer more than 150 um from
+# its pin goes back to the pin, and repair buffers its output net instead.
+set far_limit [expr {150 * $dbu}]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $::env(CLOCKS) [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [$buffer getBBox]
+  if {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) <= $far_limit} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box dx])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box dy])}]
+  puts [format "Input buffer %s of %s moved %.1f um back to its pin" [$buffer getName] [$bterm getName] \
+    [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]]
+  $buffer setLocation $x $y
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
