@@ -40,6 +40,18 @@ It keeps the LEF, the pins, the outline and the slices' views. ``make
 handoff`` writes both revisions' views, those of release 1.1 in
 ``build/handoff_bi_count``.
 
+Release 1.2
+-----------
+
+Release 1.2 has 1.1's function in its RTL and respins the top with 420
+spare cells (``spare_*``, outputs open) in its band. It is not released, and
+its hand-off views have not been built. The die, the ports, the pin order,
+the macro placement and the slices are those of 1.0, and the hand-off's pin
+comparison must find the LEF's pins equal to 1.0's. Every other view of the
+top changes: the netlist, GDS, SPEF, Liberty, the stand-alone constraints'
+reference pins and the scan patterns of all twelve top chains, which hold
+469 to 470 flops in the working build (R6).
+
 Views
 -----
 

@@ -212,3 +212,88 @@ over 497 ``clk`` and 55 ``pclk`` edges after release), the summed drop (VDD
 floorplan and scan check (22 and 26 checks met) and the constraint checks of
 both levels at global placement. The pictures in ``runs/`` came out of this
 build byte for byte the same as those of the closing run.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 13e54cf. We cloned it into a clean checkout, linked its
+``build/`` to an empty folder and ran::
+
+    make -j2 signoff SIGNOFF_FLAGS=--release
+    make handoff HANDOFF_RUN=H4
+    make handoff-test
+
+``make signoff`` rebuilt both levels of 1.0 to GDS, judged the slice (S20)
+and the 1.0 top (S21) under the release bars, built the ECO (``make eco``)
+on that top, judged the ECO configuration (S22) and ran the project's own
+checks. It exited 0 after 185 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict line
+   * - S20
+     - ``snoop_slice``
+     - ``SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - S21
+     - ``snoop_filter``
+     - ``SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - S22
+     - ``snoop_filter_bi_count``
+     - ``SIGNOFF PASS snoop_filter_bi_count: 31 passed; not applicable: antenna, rebuilt, faults``
+
+The rebuilt files have the SHA-256 sums of the 1.0 release build at both
+levels (synthesis, placed DEF, final DEF, netlist, parasitics, GDS, the
+flow's timing reports) and of E1's ECO (patched synthesis, netlist change,
+final DEF, netlist, parasitics, GDS, timing report, list of removed cells).
+So every figure of the README's targets table and of its Release 1.1
+section comes out as before, and the ``record`` check of each run held the
+main figures within 2% of ``runs/signoff.csv``::
+
+    PASS  record       18 of 18 items passed       (S20)
+    PASS  record       19 of 19 items passed       (S22)
+
+One figure moved within that tolerance. S21 judged the 1.0 top with the
+release commit's bench, which holds 1.1's BIST fail map, ECC saturation and
+clear cases, so the top's coverage reads 100.0% of lines and 99.6% of
+branches, where S12 read 99.6% and 99.1%. The ECO's figures equal S19's:
+setup +62.3 ps at SS, hold +6.2 ps at FF, 166.8 mW, drop 2.130%, 457 cells
+added, 316 removed, 1,208 nets rerouted, mutants 93.3% and 100%.
+
+Own checks of the same run::
+
+    SCAN SHIFT PASS: 12 chains
+    SCAN SHIFT PASS: 60 chains
+    XCHECK checked 497 clk edges and 55 pclk edges after release, 0 unknown samples
+    VDD: snoop_slice 0.31486 % + snoop_filter 1.44140 % = 1.75626 % (at most 3.0) PASS
+    VSS: snoop_slice 0.41057 % + snoop_filter 2.12940 % = 2.53997 % (at most 3.0) PASS
+    FLOORPLAN PASS snoop_slice: 22 of 22 checks met
+    FLOORPLAN PASS snoop_filter: 26 of 26 checks met
+    FLAT snoop_filter func fast copies 4 wns 323.0 tns 0.0 hold 7.7 ps
+
+and for the ECO'd top (``make eco-bi_count-checks``)::
+
+    SCAN SHIFT PASS: 60 chains
+    XCHECK checked 497 clk edges and 55 pclk edges after release, 0 unknown samples
+    VSS: snoop_slice 0.41057 % + snoop_filter 2.12960 % = 2.54017 % (at most 3.0) PASS
+    FLOORPLAN PASS snoop_filter: 26 of 26 checks met
+    FLAT snoop_filter func slow copies 4 wns 40.8 tns 0.0 hold 31.4 ps
+    FLAT snoop_filter func fast copies 4 wns 323.0 tns 0.0 hold 8.0 ps
+
+The reset check ran on the RTL and on both routed tops, each with its own
+bench. The floorplan and scan check of this commit has 22 and 26 items; the
+spare items came later, with release 1.2.
+
+H4 built the views of both revisions on that build and read each one back.
+Both ``MANIFEST`` files name the release commit and the run::
+
+    commit  13e54cf16fbdd3aa42ccf76455b4e08a0130f172
+    run     H4
+
+The ECO's LEF pins equal 1.0's::
+
+    CHECK PASS build/handoff_bi_count/snoop_filter.lef: the 526 pins of snoop_filter match build/handoff/snoop_filter.lef in name, direction, use, layer and shape
+
+and ``make handoff-test`` rejected 7 of 7 broken copies.
