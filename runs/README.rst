@@ -404,6 +404,118 @@ estimate. Area is the die.
      - 0 beyond stock
      - 100,541
 
+   * - S20
+     - slice
+     - d0eff8b
+     - release run of 1.1 on 13e54cf, ``--release``, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S21
+     - top
+     - d0eff8b
+     - release run of 1.1 on 13e54cf, ``--release``, SIGNOFF PASS
+     - +101.0 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - S22
+     - top, ECO
+     - d0eff8b with ``eco/bi_count``
+     - release run of 1.1 on 13e54cf, ``--release``, SIGNOFF PASS
+     - +62.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H4
+     - top, top with ECO
+     - d0eff8b
+     - release run of 1.1, hand-off views of 1.0 and 1.1, every read-back passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R5
+     - top
+     - 6464b40
+     - flow of 8c8b3f0 with spare cells, routed
+     - +124.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 100,541
+   * - S23
+     - top
+     - 6464b40
+     - whole sign-off of R5, stopped after FAIL on ``electrical`` (slew at two input buffers)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - 100,541
+   * - R6
+     - top
+     - 6464b40
+     - flow of c2c9789, input buffers back at their pins, routed
+     - +106.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 100,541
+   * - F7
+     - assembly
+     - 6464b40
+     - flat timing of R6 with the slice of 1.0
+     - +74.3
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - n/a
+   * - S24
+     - top
+     - 6464b40
+     - whole sign-off of R6 with ``--record``, SIGNOFF FAIL on ``levels`` alone (the slice's run predated the fold)
+     - +120.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+
+   * - S25
+     - slice
+     - d0eff8b, top at 6464b40
+     - whole sign-off with ``--record`` on the folded RTL, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - L2
+     - top
+     - 6464b40
+     - ``--only levels`` on R6 after S25, ``levels`` passed (SIGNOFF PARTIAL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
 0.411% on the slice against 0.5%, 2.13% on the top against 2.5%, at 166.5 mW).
@@ -474,6 +586,15 @@ because only the levels' layouts had been copied into it, so it failed
 ``levels`` and counted each slice by its Liberty alone in ``power`` (26.4 mW
 against 166.8). S19 ran with the slice's run S11 in place.
 
+S20 to S22 and H4 are the release run of 1.1, one ``make signoff
+SIGNOFF_FLAGS=--release`` and one ``make handoff`` from a clean checkout of
+13e54cf (``release.rst``, Release 1.1). Its layouts are the files of the 1.0
+release build and of E1.
+
+R5, S23, R6, F7, S24, S25 and L2 are release 1.2 on the working build, with
+the slice's layout of 1.0 (``respin_1_2.rst``). The stage rows of R5 and R6 give the
+sign-off modes' constraints on the routed top.
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -496,5 +617,7 @@ n/r: not recorded by that run. Records:
 - ``bench_compile.rst``: the CI time-out on the bench's compile, and the
   fork split that ended it.
 - ``eco_bi_count.rst``: E1, S18 and S19, the ECO of release 1.1.
+- ``respin_1_2.rst``: R5, S23, R6, F7, S24, S25 and L2, release 1.2's top with
+  spare cells on the working build.
 - ``signoff_excerpts.rst``: the worst paths and main items of the release
   runs of 1.0 (S16, S17) and of the ECO (S19).

@@ -3,19 +3,19 @@ snoop_filter,bench_bist_cycles,2685
 snoop_filter,bench_device_lookups_per_kcycle,995.9
 snoop_filter,bench_host_hit_cycles,10
 snoop_filter,bench_host_lookups_per_kcycle,996
-snoop_filter,cell_area_um2,4439.22
+snoop_filter,cell_area_um2,4409.43
 snoop_filter,core_area_um2,99164.6
 snoop_filter,die_area_um2,100541
-snoop_filter,excepted_endpoints,3214
+snoop_filter,excepted_endpoints,3328
 snoop_filter,exceptions,12
-snoop_filter,hold_slack_ns,0.005993
+snoop_filter,hold_slack_ns,0.004235
 snoop_filter,max_delays_ns,6
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,166.792
-snoop_filter,setup_slack_ns,0.100978
-snoop_filter,synth_cells,24638
-snoop_filter,timed_endpoints,37010
-snoop_filter,wire_length_um,382388
+snoop_filter,power_mw,166.804
+snoop_filter,setup_slack_ns,0.12043
+snoop_filter,synth_cells,24342
+snoop_filter,timed_endpoints,37108
+snoop_filter,wire_length_um,385547
 snoop_filter_bi_count,bench_bist_cycles,2685
 snoop_filter_bi_count,bench_device_lookups_per_kcycle,995.9
 snoop_filter_bi_count,bench_host_hit_cycles,10
@@ -44,7 +44,7 @@ snoop_slice,excepted_endpoints,0
 snoop_slice,exceptions,3
 snoop_slice,hold_slack_ns,0.011001
 snoop_slice,period_ns,1.111
-snoop_slice,power_mw,35.1075
+snoop_slice,power_mw,35.1047
 snoop_slice,setup_slack_ns,0.084317
 snoop_slice,synth_cells,22183
 snoop_slice,timed_endpoints,32637
