@@ -43,6 +43,13 @@ of the logic alone (``scan/balance`` and ``scan/length`` pass as before).
 Top layout
 ----------
 
+.. image:: snoop_filter_1_2_assembly.png
+   :width: 480
+
+R6's merged GDS on M1 to M6 (``make snoop_filter-assembly_image``). At this
+scale a spare group (6.6 um by 0.27 um) does not show.
+
+
 .. list-table::
    :header-rows: 1
 
