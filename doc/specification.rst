@@ -1022,7 +1022,8 @@ The floorplan and scan check holds the spares to this plan on the placed
 and the routed DEF: 30 groups of the kinds above, each cell ``FIXED`` and on
 the routed DEF where it stood after placement, every input on its group's tie
 net and every output open, no spare on a chain, and every top register within
-30 um of a group's centre.
+30 um of a group's centre. A change that takes spares names them to the
+check (``--taken``), which then lets their pins leave the tie net.
 
 A metal-only change takes spares as follows.
 

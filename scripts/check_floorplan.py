@@ -416,10 +416,16 @@ def first(faults):
     return f", first {faults[0]}" if faults else ""
 
 
-def check_spares(report, level, design, masters, chained):
+def check_spares(report, level, design, masters, chained, taken):
     planned = SPARE_GROUPS[level]
     groups, stray = spare_groups(design, planned)
     cells = sorted(name for names in groups.values() for name in names)
+
+    # A change in the metal layers takes spares off their tie nets; it must name each one.
+    if taken:
+        unknown = sorted(name for name in taken if name not in cells or name.endswith("_tie"))
+        report.item("spares/taken", not unknown, f"{len(taken)} spares named as taken by a change, "
+                    f"{len(unknown)} of them not a planned spare{first(unknown)}")
     per_group = 1 + sum(count for _, count in SPARE_KINDS.values())
     absent = [f"spare_g{number:02d}" for number in range(planned) if number not in groups]
     report.item("spares/count", not absent and not stray and len(cells) == planned * per_group,
@@ -452,6 +458,8 @@ def check_spares(report, level, design, masters, chained):
         tie_net = f"spare_g{number:02d}_low"
         expected = set()
         for name in names:
+            if name in taken:
+                continue
             tie = name.endswith("_tie")
             for pin in pins_of(masters[design.components[name].master], "OUTPUT" if tie else "INPUT"):
                 expected.add((name, pin))
@@ -460,7 +468,8 @@ def check_spares(report, level, design, masters, chained):
                 if net != tie_net:
                     faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
         if tie_net in design.nets:
-            faults += [f"{tie_net} also reaches {owner}/{pin}" for owner, pin in sorted(set(design.nets[tie_net].connections) - expected)]
+            faults += [f"{tie_net} also reaches {owner}/{pin}" for owner, pin in sorted(set(design.nets[tie_net].connections) - expected)
+                       if owner not in taken]
     if faults:
         detail = f"{len(faults)} pins off their tie net or tie nets reaching other pins, first {faults[0]}"
     else:
@@ -469,7 +478,7 @@ def check_spares(report, level, design, masters, chained):
 
     outputs, wired = 0, []
     for name in cells:
-        if name.endswith("_tie"):
+        if name.endswith("_tie") or name in taken:
             continue
         for pin in pins_of(masters[design.components[name].master], "OUTPUT"):
             outputs += 1
@@ -561,9 +570,10 @@ def main():
     parser.add_argument("--flow-mk", required=True)
     parser.add_argument("--floorplan", required=True, help="the level's floorplan script")
     parser.add_argument("--placed", help="the top's placed DEF, whose spare cells a routed DEF must keep where they stand")
+    parser.add_argument("--taken", nargs="+", default=[], help="spare cells that a change has wired into logic")
     args = parser.parse_args()
-    if args.placed and args.level == "snoop_slice":
-        parser.error("the slice has no spare cells to compare")
+    if (args.placed or args.taken) and args.level == "snoop_slice":
+        parser.error("the slice has no spare cells")
 
     report = Report()
     try:
@@ -588,7 +598,7 @@ def main():
         if args.level == "snoop_slice":
             check_no_spares(report, design)
         else:
-            check_spares(report, args.level, design, masters, chained)
+            check_spares(report, args.level, design, masters, chained, set(args.taken))
         if args.placed:
             placed = read_def(args.placed)
             if placed.name != args.level:

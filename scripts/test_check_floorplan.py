@@ -41,16 +41,30 @@ RUNS = [
     ("spare_far_top.def", "snoop_filter", "good_top_floorplan.tcl", None, 1, ["spares/spread"], EVERY),
 ]
 
+# A change that names the spares it took: (case, spares named, exit code, checks that must fail)
+TAKEN_RUNS = [
+    ("spare_output_top.def", ["spare_g02_inv_0"], 0, []),
+    ("spare_input_top.def", ["spare_g04_nand2_0"], 0, []),
+    ("spare_output_top.def", ["spare_g04_nand2_0"], 1, ["spares/outputs"]),
+    ("spares_top.def", ["spare_g30_inv_0", "spare_g02_tie"], 1, ["spares/taken"]),
+]
+
 
 def main():
     faults = []
-    for case, level, settings, placed, code, failing, passing in RUNS:
+    runs = [entry + ([],) for entry in RUNS]
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, taken)
+             for case, taken, code, failing in TAKEN_RUNS]
+    for case, level, settings, placed, code, failing, passing, taken in runs:
         command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", level,
                    "--def", str(CASES / case), "--lef", str(CASES / "cells.lef"), str(CASES / "spares.lef"),
                    "--flow-mk", str(CASES / "flow.mk"), "--floorplan", str(CASES / settings)]
         if placed:
             command += ["--placed", str(CASES / placed)]
             case = f"{case} against {placed}"
+        if taken:
+            command += ["--taken", *taken]
+            case = f"{case} with {' '.join(taken)} taken"
         run = subprocess.run(command, capture_output=True, text=True, timeout=120)
         failed = {line.split()[1].rstrip(":") for line in run.stdout.splitlines() if line.startswith("FAIL ")}
         passed = {line.split()[1].rstrip(":") for line in run.stdout.splitlines() if line.startswith("PASS ")}
@@ -71,8 +85,8 @@ def main():
               f"{len(failed)} checks failed" + (f" ({', '.join(sorted(failed))})" if 0 < len(failed) <= 5 else ""))
     for fault in faults:
         print(f"FAULT {fault}")
-    print(f"FLOORPLAN CHECK TEST {'FAIL' if faults else 'PASS'}: {len(RUNS)} runs, "
-          f"{sum(1 for entry in RUNS if entry[4] != 0)} of them on broken input")
+    print(f"FLOORPLAN CHECK TEST {'FAIL' if faults else 'PASS'}: {len(runs)} runs, "
+          f"{sum(1 for entry in runs if entry[4] != 0)} of them on broken input")
     return 1 if faults else 0
 
 
