@@ -182,6 +182,13 @@ The lengths are those of R3 (slice) and R4 (top). They meet the
 specification's limit of 500 flops a chain, and the chains of each level are
 within 0.3% of one another.
 
+From release 1.2 the top's logic holds 17 more registers (``BI_COUNT`` and
+one address bit) and 30 spare flops. The spare flops have their clock, data,
+scan input and scan enable tied low, and no chain passes through them. In
+the working build of 1.2 (R6) the top's chains hold 469 (chains 0, 1, 3, 5,
+6, 8, 10, inverted at ``scan_out``) or 470 flops (2, 4, 7, 9, 11, true), with
+4 lockup latches (chains 0, 5, 6, 7), and a full load takes 470 cycles.
+
 Shift procedure:
 
 - Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1. In test
