@@ -515,6 +515,16 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - S26
+     - top
+     - 6464b40
+     - whole sign-off of R6 with ``--record`` after S25, SIGNOFF PASS
+     - +120.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -591,7 +601,7 @@ SIGNOFF_FLAGS=--release`` and one ``make handoff`` from a clean checkout of
 13e54cf (``release.rst``, Release 1.1). Its layouts are the files of the 1.0
 release build and of E1.
 
-R5, S23, R6, F7, S24, S25 and L2 are release 1.2 on the working build, with
+R5, S23, R6, F7, S24, S25, L2 and S26 are release 1.2 on the working build, with
 the slice's layout of 1.0 (``respin_1_2.rst``). The stage rows of R5 and R6 give the
 sign-off modes' constraints on the routed top.
 
@@ -617,7 +627,7 @@ n/r: not recorded by that run. Records:
 - ``bench_compile.rst``: the CI time-out on the bench's compile, and the
   fork split that ended it.
 - ``eco_bi_count.rst``: E1, S18 and S19, the ECO of release 1.1.
-- ``respin_1_2.rst``: R5, S23, R6, F7, S24, S25 and L2, release 1.2's top with
+- ``respin_1_2.rst``: R5, S23, R6, F7, S24, S25, L2 and S26, release 1.2's top with
   spare cells on the working build.
 - ``signoff_excerpts.rst``: the worst paths and main items of the release
   runs of 1.0 (S16, S17) and of the ECO (S19).

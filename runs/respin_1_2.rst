@@ -186,8 +186,12 @@ same GDS and RTL::
 
     PASS  levels       1 of 1 items passed
 
-No whole run of the top followed S25, so the top's verdict on 1.2 stands at
-S24's FAIL on ``levels`` with every other check passed. The summed drop of
+S26 then judged R6 once more, whole and with ``--record``, after S25::
+
+    SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal S24's but power (166.79 against 166.80 mW), and it wrote them to
+``runs/signoff.csv``. The summed drop of
 S24 and S25 (``scripts/check_ir_sum.py``)::
 
     VDD: snoop_slice 0.31486 % + snoop_filter 1.44370 % = 1.75856 % (at most 3.0) PASS

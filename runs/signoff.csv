@@ -11,7 +11,7 @@ snoop_filter,exceptions,12
 snoop_filter,hold_slack_ns,0.004235
 snoop_filter,max_delays_ns,6
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,166.804
+snoop_filter,power_mw,166.793
 snoop_filter,setup_slack_ns,0.12043
 snoop_filter,synth_cells,24342
 snoop_filter,timed_endpoints,37108
