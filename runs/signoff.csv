@@ -16,23 +16,6 @@ snoop_filter,setup_slack_ns,0.12043
 snoop_filter,synth_cells,24342
 snoop_filter,timed_endpoints,37108
 snoop_filter,wire_length_um,385547
-snoop_filter_bi_count,bench_bist_cycles,2685
-snoop_filter_bi_count,bench_device_lookups_per_kcycle,995.9
-snoop_filter_bi_count,bench_host_hit_cycles,10
-snoop_filter_bi_count,bench_host_lookups_per_kcycle,996
-snoop_filter_bi_count,cell_area_um2,4458.01
-snoop_filter_bi_count,core_area_um2,99164.6
-snoop_filter_bi_count,die_area_um2,100541
-snoop_filter_bi_count,excepted_endpoints,3342
-snoop_filter_bi_count,exceptions,12
-snoop_filter_bi_count,hold_slack_ns,0.00617
-snoop_filter_bi_count,max_delays_ns,6
-snoop_filter_bi_count,period_ns,1.111
-snoop_filter_bi_count,power_mw,166.813
-snoop_filter_bi_count,setup_slack_ns,0.062266
-snoop_filter_bi_count,synth_cells,24342
-snoop_filter_bi_count,timed_endpoints,37112
-snoop_filter_bi_count,wire_length_um,389612
 snoop_slice,bench_bist_cycles,2685
 snoop_slice,bench_device_lookups_per_kcycle,995.9
 snoop_slice,bench_host_hit_cycles,10
