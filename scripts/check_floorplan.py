@@ -199,6 +199,34 @@ def check_pins(report, level, design):
     report.item("pins/order", not crossed, "west to east " + ", ".join(prefix for prefix, _, _ in spans) + ("; " + crossed[0] if crossed else ""))
 
 
+def check_released_pins(report, design, table):
+    released = {}
+    for number, line in enumerate(open(table), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 6:
+            raise Unreadable(f"{table}:{number}: {len(fields)} fields, not 6")
+        name, layer, *numbers = fields
+        x, y, width, height = map(float, numbers)
+        released[name] = (layer, x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+    if not released:
+        raise Unreadable(f"{table} holds no pin")
+
+    pins = signal_pins(design)
+    faults = [f"{name} is not a port" for name in sorted(set(released) - set(pins))]
+    faults += [f"{name} has no released place" for name in sorted(set(pins) - set(released))]
+    for name in sorted(set(pins) & set(released)):
+        shapes = pins[name].shapes
+        if len(shapes) != 1:
+            faults.append(f"{name} has {len(shapes)} shapes")
+        elif shapes[0][0] != released[name][0] or any(abs(a - b) > 0.0005 for a, b in zip(shapes[0][1:], released[name][1:])):
+            faults.append(f"{name} on {shapes[0][0]} at {tuple(round(v, 3) for v in shapes[0][1:])}, "
+                          f"released on {released[name][0]} at {tuple(round(v, 3) for v in released[name][1:])}")
+    report.item("pins/released", not faults, f"{len(faults)} of {len(released)} released signal pins moved, missing "
+                f"or new{first(faults)}")
+
+
 def pin_side(master, orient):
     """The side of the placed macro that its signal pins lie on."""
     xs, ys = [], []
@@ -571,9 +599,12 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the level's floorplan script")
     parser.add_argument("--placed", help="the top's placed DEF, whose spare cells a routed DEF must keep where they stand")
     parser.add_argument("--taken", nargs="+", default=[], help="spare cells that a change has wired into logic")
+    parser.add_argument("--pins", help="the table of the released top's signal pins, which this layout must keep")
     args = parser.parse_args()
     if (args.placed or args.taken) and args.level == "snoop_slice":
         parser.error("the slice has no spare cells")
+    if args.pins and args.level == "snoop_slice":
+        parser.error("the slice's pins are not held to a table")
 
     report = Report()
     try:
@@ -590,6 +621,8 @@ def main():
         core = check_outline(report, args.level, design, masters, sites, macros)
         check_halos(report, design, masters, sites, macros, halo)
         check_pins(report, args.level, design)
+        if args.pins:
+            check_released_pins(report, design, args.pins)
         if args.level == "snoop_slice":
             check_slice_macros(report, design, masters, core)
         else:

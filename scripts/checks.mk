@@ -81,16 +81,19 @@ FLOORPLAN_CELL_LEF := $(addprefix $(FLOORPLAN_LEF_DIR)/asap7sc7p5t_28_,R_1x_2201
 FLOORPLAN_TOP_LEF := $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeregfile_128x64.lef \
   $(FLOORPLAN_LEF_DIR)/fakeregfile_64x64.lef build/snoop_slice/views/abstract.lef
 
+RELEASED_PINS := flow/snoop_filter/pins_released.tsv
+
 floorplan-check:
 	python3 scripts/check_floorplan.py --level snoop_slice --def build/snoop_slice/3_2_place.def \
 	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeram_256x64.lef $(FLOORPLAN_LEF_DIR)/fakeram7_64x28.lef \
 	  --flow-mk flow/flow.mk --floorplan flow/snoop_slice/floorplan.tcl; \
 	slice=$$?; \
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/3_2_place.def \
+	  --pins $(RELEASED_PINS) \
 	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
 	top=$$?; \
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/6_final.def \
-	  --placed build/snoop_filter/3_2_place.def \
+	  --placed build/snoop_filter/3_2_place.def --pins $(RELEASED_PINS) \
 	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
 	routed=$$?; \
 	test $$slice -eq 0 && test $$top -eq 0 && test $$routed -eq 0
@@ -153,7 +156,7 @@ eco-%-ir-sum:
 # fill. Its spare cells are held to the released top's placement.
 eco-%-floorplan-check:
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter_$*/6_final.def \
-	  --placed build/snoop_filter/3_2_place.def \
+	  --placed build/snoop_filter/3_2_place.def --pins $(RELEASED_PINS) \
 	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl
 
 # Flat timing as make flat runs it, with the ECO'd top's netlist and parasitics, into build/flat_NAME.

@@ -49,19 +49,32 @@ TAKEN_RUNS = [
     ("spares_top.def", ["spare_g30_inv_0", "spare_g02_tie"], 1, ["spares/taken"]),
 ]
 
+# The released pins that the top must keep: (case, table, exit code, checks that must fail)
+PIN_RUNS = [
+    ("spares_top.def", "pins_top.tsv", 0, []),
+    ("pin_moved_top.def", "pins_top.tsv", 1, ["pins/released"]),
+    ("pin_layer_top.def", "pins_top.tsv", 1, ["pins/released"]),
+    ("spares_top.def", "no_such.tsv", 2, ["unreadable"]),
+]
+
 
 def main():
     faults = []
-    runs = [entry + ([],) for entry in RUNS]
-    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, taken)
+    runs = [entry + ([], None) for entry in RUNS]
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, taken, None)
              for case, taken, code, failing in TAKEN_RUNS]
-    for case, level, settings, placed, code, failing, passing, taken in runs:
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, [], table)
+             for case, table, code, failing in PIN_RUNS]
+    for case, level, settings, placed, code, failing, passing, taken, table in runs:
         command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", level,
                    "--def", str(CASES / case), "--lef", str(CASES / "cells.lef"), str(CASES / "spares.lef"),
                    "--flow-mk", str(CASES / "flow.mk"), "--floorplan", str(CASES / settings)]
         if placed:
             command += ["--placed", str(CASES / placed)]
             case = f"{case} against {placed}"
+        if table:
+            command += ["--pins", str(CASES / table)]
+            case = f"{case} against {table}"
         if taken:
             command += ["--taken", *taken]
             case = f"{case} with {' '.join(taken)} taken"
