@@ -3,19 +3,19 @@ snoop_filter,bench_bist_cycles,2685
 snoop_filter,bench_device_lookups_per_kcycle,995.9
 snoop_filter,bench_host_hit_cycles,10
 snoop_filter,bench_host_lookups_per_kcycle,996
-snoop_filter,cell_area_um2,4409.43
+snoop_filter,cell_area_um2,4531.13
 snoop_filter,core_area_um2,99164.6
 snoop_filter,die_area_um2,100541
 snoop_filter,excepted_endpoints,3328
 snoop_filter,exceptions,12
-snoop_filter,hold_slack_ns,0.004235
+snoop_filter,hold_slack_ns,0.009944
 snoop_filter,max_delays_ns,6
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,166.793
-snoop_filter,setup_slack_ns,0.12043
+snoop_filter,power_mw,166.777
+snoop_filter,setup_slack_ns,0.128354
 snoop_filter,synth_cells,24342
 snoop_filter,timed_endpoints,37108
-snoop_filter,wire_length_um,385547
+snoop_filter,wire_length_um,389660
 snoop_slice,bench_bist_cycles,2685
 snoop_slice,bench_device_lookups_per_kcycle,995.9
 snoop_slice,bench_host_hit_cycles,10
