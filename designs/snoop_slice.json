@@ -69,7 +69,7 @@
       "+test=random +seed=2",
       "+test=hotslice",
       "+test=ecc",
-      "+test=bist",
+      "+test=bist +bist_fault_map",
       "+test=bist_fault +bist_fault=u_slice2.*g_tag[1].u_tag.u_macro",
       "+test=reset_core",
       "+test=reset_apb",

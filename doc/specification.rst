@@ -175,7 +175,10 @@ parked behind it is replayed through the slice pipeline, as the same lookup.
 Lookups to one line are therefore served in the order that they reached the
 slice. A lookup that ends as a plain hit or a host grant takes no entry. A
 lookup that needs an entry when none is free, or a victim when none is
-eligible, is retried from a retry buffer of eight lookups in the slice. The
+eligible, is retried from a retry buffer of eight lookups in the slice. A
+replayed lookup that finds no eligible victim keeps its entry and is held
+there, taking no tag read, until an entry ends or an update or clear pass
+completes, since only those can free a way. The
 slice never drops a lookup and never stalls its pipeline after the tag read.
 Three rules keep it so:
 
@@ -907,6 +910,16 @@ the resets just below it, and ``clk`` at y = 71.6 um beside ``scan_en``. The
 top's own twelve chains have their ports at the middle of their strips
 along the band. The 48 slice chains come out at the north end of the stretch
 (y 111.5 to 118.7 um). No port sits on the north or east edge.
+
+The stretches and orders above are how the pin placer put the pins of release
+1.0, by their loads. Since the chip's floorplan is built against that
+abstract, a later layout of the top keeps each signal pin on exactly its
+released shape and layer. The flow makes the shapes from a table of the
+released top's routed DEF (``flow/snoop_filter/pins_released.tsv``, written by
+``scripts/pin_table.py``), and the floorplan and scan check holds the placed
+and the routed top to the same table. The first release run of 1.2 placed the
+pins again by the new netlist's loads and moved 273 of them, which is how the
+rule came in.
 
 Channels, blockages, taps and halos
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

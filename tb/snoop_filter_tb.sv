@@ -1188,6 +1188,10 @@ module snoop_filter_tb;
     fork case_park_every_entry(); join
     fork case_inflight_one_free(); join
     fork case_meta_queue_full(); join
+    fork case_victims_held_every_entry(); join
+    fork case_park_in_lower_entry(); join
+    fork case_victim_wait_idle(); join
+    fork case_poison_clear_race(); join
     fork u_bi_count.cases(); join
   endtask
 
@@ -2950,8 +2954,11 @@ module snoop_filter_tb;
   // Each case below exercises a rule of the specification that no case
   // above reached everywhere: every pending entry of every slice, the
   // in-flight table with one or two entries free, a full metadata channel in every
-  // slice, a single-bit error at every bit of every way, the exact length of
-  // BIST and the read data of the APB slave between transfers.
+  // slice, a back-invalidate in every entry against victim choice, a read
+  // parked below the entry that it waits on, a read that waits for a victim,
+  // a poison clear against tag writes, a single-bit error at every bit of
+  // every way, the exact length of BIST and the read data of the APB slave
+  // between transfers.
 
   // A lookup is parked in every entry of the pending table of every slice.
   // First eight back-invalidates are held open and seven host reads park
@@ -3173,6 +3180,348 @@ module snoop_filter_tb;
       fail("bench: holding the metadata port never held the host port back");
     meta_req_hold = 1'b0;
     settle(20000);
+    close_case();
+  endtask
+
+  // ONE ACKNOWLEDGEMENT AT A TIME
+  // The other held acknowledgements are made due later while the host
+  // sends this one, and due again once it has gone.
+  task automatic release_ack(bit [33:0] line);
+    longint sent;
+    int waited;
+    bit found;
+    found = 1'b0;
+    foreach (host.acks[i]) begin
+      if (host.acks[i].line == line) found = 1'b1;
+      else host.acks[i].due = cycle + 100000;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no acknowledgement of %s is held", line_text(line)));
+      return;
+    end
+    sent = host.acks_sent;
+    host.hold_acks = 1'b0;
+    waited = 0;
+    while (host.acks_sent == sent && waited < 100) begin
+      tick();
+      waited++;
+    end
+    host.hold_acks = 1'b1;
+    foreach (host.acks[i]) host.acks[i].due = cycle;
+    if (host.acks_sent == sent) fail($sformatf("bench: the acknowledgement of %s was not sent", line_text(line)));
+  endtask
+
+  // pending entry from the bi_id of the line's back-invalidate
+  function automatic int bi_entry(bit [33:0] line);
+    foreach (bi_log[i]) if (bi_log[i].data[33:0] == line) return int'(bi_log[i].data[57:53]);
+    return -1;
+  endfunction
+
+  // Every pending entry of slice 0 holds the back-invalidate of the PLRU
+  // victim of a full set of its own. With the acknowledgements held, a host
+  // miss in each set must take another way, as the victim rules exclude a
+  // way under back-invalidate.
+  function automatic int held_victim_set(int i);
+    return (i < 8) ? 192 + i : 56 + i;
+  endfunction
+
+  task automatic case_victims_held_every_entry();
+    bit [33:0] held[$];
+    bit [33:0] misses[$];
+    bit [15:0] tags[$];
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    bit [PENDING_DEPTH-1:0] entries;
+    int set;
+    int entry;
+    case_begin("victims_held_every_entry");
+    clear_logs();
+    for (int t = 0; t < 8; t++)
+      for (int i = 0; i < PENDING_DEPTH; i++) expect_host(RD_OWN, make_line(0, held_victim_set(i), 'h1600 + t), tag);
+    settle();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      set = held_victim_set(i);
+      held.push_back(model.line_of(0, set, model.set_victim(make_line(0, set, 0))));
+    end
+
+    host.hold_acks = 1'b1;
+    foreach (held[i]) expect_device(DEV_WRITE, held[i], device_tag, 0, 1'b0);
+    foreach (held[i]) wait_bi(held[i], 2000, "back-invalidates of the PLRU victims");
+    entries = '0;
+    foreach (held[i]) begin
+      entry = bi_entry(held[i]);
+      if (entry >= 0 && entry < PENDING_DEPTH) entries[entry] = 1'b1;
+    end
+    if (!(&entries)) fail($sformatf("bench: the back-invalidates hold entries %b, not every entry", entries));
+
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      misses.push_back(make_line(0, held_victim_set(i), 'h1608));
+      expect_host(RD_SHARED, misses[i], tag);
+      tags.push_back(tag);
+      if (model.tracked_way(misses[i]) == model.tracked_way(held[i])) fail("bench: the model gave a held way to a miss");
+    end
+    foreach (tags[i]) wait_host(tags[i], 600, "host miss in a set whose PLRU victim is under back-invalidate");
+    host.hold_acks = 1'b0;
+    foreach (held[i]) model_update(held[i]);
+    settle();
+    close_case();
+  endtask
+
+  // The pending table is filled with back-invalidates and the one in
+  // parked_entry is acknowledged first, so a host read of the line in
+  // ahead_entry can only park in parked_entry. Every other entry then ends
+  // before the one ahead of the read, which is replayed only when that one
+  // ends.
+  task automatic park_in_entry(int parked_entry, int ahead_entry);
+    bit [33:0] lines[$];
+    bit [13:0] device_tags[$];
+    bit [13:0] device_tag;
+    bit [15:0] tag;
+    bit [15:0] parked;
+    bit [33:0] line_x;
+    int by_entry[PENDING_DEPTH];
+    int entry;
+    bit early;
+    snoop_ref::result_t result;
+    clear_logs();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      lines.push_back(make_line(0, 230 + i / 8, 'h1700 + 32 * parked_entry + i));
+      expect_host(RD_OWN, lines[i], tag);
+    end
+    settle();
+    host.hold_acks = 1'b1;
+    foreach (lines[i]) begin
+      expect_device(DEV_WRITE, lines[i], device_tag, 0, 1'b0);
+      device_tags.push_back(device_tag);
+    end
+    foreach (lines[i]) wait_bi(lines[i], 2000, "back-invalidates that fill the pending table");
+    foreach (by_entry[e]) by_entry[e] = -1;
+    foreach (lines[i]) begin
+      entry = bi_entry(lines[i]);
+      if (entry >= 0 && entry < PENDING_DEPTH) by_entry[entry] = i;
+    end
+    foreach (by_entry[e]) begin
+      if (by_entry[e] < 0) begin
+        fail($sformatf("bench: no back-invalidate holds entry %0d", e));
+        host.hold_acks = 1'b0;
+        foreach (lines[i]) model_update(lines[i]);
+        settle();
+        return;
+      end
+    end
+
+    release_ack(lines[by_entry[parked_entry]]);
+    model_update(lines[by_entry[parked_entry]]);
+    wait_device(device_tags[by_entry[parked_entry]], 600, "device write whose entry ends first");
+    tick(8);
+    line_x = lines[by_entry[ahead_entry]];
+    parked = host.request(RD_SHARED, {12'd0, line_x});
+    tick(60);
+
+    early = 1'b0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (e == parked_entry || e == ahead_entry) continue;
+      release_ack(lines[by_entry[e]]);
+      model_update(lines[by_entry[e]]);
+      wait_device(device_tags[by_entry[e]], 600, $sformatf("device write in entry %0d", e));
+      tick(6);
+      if (host_done(parked) && !early) begin
+        fail($sformatf("read parked in entry %0d behind entry %0d answered when entry %0d ended",
+                       parked_entry, ahead_entry, e));
+        early = 1'b1;
+      end
+    end
+
+    model_update(line_x);
+    result = model.host_lookup(RD_SHARED, line_x);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[parked] = result;
+    release_ack(line_x);
+    wait_host(parked, 600, $sformatf("read parked in entry %0d behind entry %0d", parked_entry, ahead_entry));
+    host.hold_acks = 1'b0;
+    settle();
+    if (!(device_response_edge(device_tags[by_entry[ahead_entry]]) < host_response_edge(parked)))
+      fail($sformatf("read parked in entry %0d answered before the device response of entry %0d", parked_entry, ahead_entry));
+  endtask
+
+  task automatic case_park_in_lower_entry();
+    case_begin("park_in_lower_entry");
+    park_in_entry(9, 12);
+    park_in_entry(0, 14);
+    close_case();
+  endtask
+
+  // Hits to a list of lines at full rate, three times over: the cycles from
+  // the first request to the last response.
+  task automatic hit_stream(bit [33:0] lines[$], output longint span);
+    bit [15:0] tags[$];
+    bit [15:0] tag;
+    longint first;
+    longint last;
+    for (int r = 0; r < 3; r++)
+      foreach (lines[i]) begin
+        expect_host(RD_SHARED, lines[i], tag);
+        tags.push_back(tag);
+      end
+    foreach (tags[i]) wait_host(tags[i], 2000, "stream of hits");
+    first = -1;
+    last = -1;
+    foreach (host_log[i]) begin
+      foreach (tags[j]) begin
+        if (host_log[i].data[29:14] == tags[j]) begin
+          if (first < 0 || host_log[i].sent < first) first = host_log[i].sent;
+          if (host_log[i].at > last) last = host_log[i].at;
+        end
+      end
+    end
+    span = last - first;
+  endtask
+
+  // A host read of Y parks in entry 3 behind the refetch of a device read of
+  // Y, while every way of Y's set is held by a back-invalidate and every
+  // other entry is taken. After the refetch the read has no victim and waits
+  // for a way. A stream of hits in other sets of the slice must then take as
+  // many cycles as with nothing open, and an update that frees one way of
+  // the set must give that way to the read. The hits go to 16 sets of
+  // different PLRU words, so that none waits for another.
+  task automatic case_victim_wait_idle();
+    bit [33:0] set_lines[$];
+    bit [33:0] fillers[$];
+    bit [33:0] hits[$];
+    bit [33:0] line_y;
+    bit [13:0] device_tag;
+    bit [13:0] filler_tag;
+    bit [13:0] tag_y;
+    bit [15:0] tag;
+    bit [15:0] parked;
+    longint baseline;
+    longint span;
+    snoop_ref::result_t result;
+    case_begin("victim_wait_idle");
+    clear_logs();
+    for (int w = 0; w < 8; w++) begin
+      set_lines.push_back(make_line(0, 232, 'h1900 + w));
+      expect_host(RD_OWN, set_lines[w], tag);
+    end
+    for (int i = 0; i < 6; i++) begin
+      fillers.push_back(make_line(0, 36, 'h1910 + i));
+      expect_host(RD_OWN, fillers[i], tag);
+    end
+    for (int i = 0; i < 16; i++) begin
+      hits.push_back(make_line(0, 64 + 4 * i, 'h1920 + i));
+      expect_host(RD_SHARED, hits[i], tag);
+    end
+    settle();
+    hit_stream(hits, baseline);
+    settle();
+
+    // entry 0: the refetch of Y, held at the metadata port
+    clear_logs();
+    meta_req_hold = 1'b1;
+    line_y = make_line(0, 232, 'h1908);
+    expect_device(DEV_READ, line_y, tag_y);
+    tick(30);
+    host.hold_acks = 1'b1;
+    for (int w = 0; w < 2; w++) expect_device(DEV_WRITE, set_lines[w], device_tag, 0, 1'b0);
+    for (int w = 0; w < 2; w++) wait_bi(set_lines[w], 600, "back-invalidates in the set of Y");
+    expect_device(DEV_WRITE, fillers[0], filler_tag, 0, 1'b0);
+    wait_bi(fillers[0], 600, "back-invalidate that holds entry 3");
+    for (int w = 2; w < 8; w++) expect_device(DEV_WRITE, set_lines[w], device_tag, 0, 1'b0);
+    for (int i = 1; i < 6; i++) expect_device(DEV_WRITE, fillers[i], device_tag, 0, 1'b0);
+    foreach (set_lines[w]) wait_bi(set_lines[w], 2000, "back-invalidates in the set of Y");
+    foreach (fillers[i]) wait_bi(fillers[i], 2000, "back-invalidates that fill the pending table");
+    if (bi_entry(fillers[0]) != 3) fail($sformatf("bench: entry %0d, not 3, holds the first filler", bi_entry(fillers[0])));
+
+    // entry 3 is the only one free when the read of Y parks
+    release_ack(fillers[0]);
+    model_update(fillers[0]);
+    wait_device(filler_tag, 600, "device write in entry 3");
+    tick(8);
+    parked = host.request(RD_SHARED, {12'd0, line_y});
+    tick(40);
+    meta_req_hold = 1'b0;
+    wait_device(tag_y, 600, "device read of Y after its refetch");
+    tick(60);
+    if (host_done(parked)) fail("read of Y answered while every way of its set was held");
+
+    hit_stream(hits, span);
+    if (span != baseline)
+      fail($sformatf("48 hits took %0d cycles while a read waited for a victim, %0d with nothing open", span, baseline));
+    if (host_done(parked)) fail("read of Y answered while every way of its set was held");
+
+    model_update(set_lines[5]);
+    result = model.host_lookup(RD_SHARED, line_y);
+    foreach (model.meta_out[i]) expected_meta.push_back(model.meta_out[i]);
+    host_expect[parked] = result;
+    release_ack(set_lines[5]);
+    wait_host(parked, 600, "read of Y after one update in its set");
+    host.hold_acks = 1'b0;
+    foreach (set_lines[w]) if (w != 5) model_update(set_lines[w]);
+    for (int i = 1; i < 6; i++) model_update(fillers[i]);
+    settle();
+    close_case();
+  endtask
+
+  // POISON CLEAR AGAINST TAG WRITES
+  // A clear rewrites whole tag words, so it must wait for every operation of
+  // its set between the tag read and the write-back. Ways 0, 2, 4 and 6 are
+  // poisoned, so the clear writes all four words, and it arrives while the
+  // host changes the state of the lines in ways 1, 3, 5 and 7 one lookup
+  // after another. A device read of each line then shows the last state.
+  // Each round starts the clear one cycle later into the stream, in a set
+  // of slice 0 that the model holds empty.
+  function automatic int empty_set(int from);
+    bit empty;
+    for (int set = from; set < 256; set++) begin
+      empty = 1'b1;
+      for (int w = 0; w < 8; w++) if (model.way_state[0][set][w] != 2'd0) empty = 1'b0;
+      if (empty) return set;
+    end
+    return -1;
+  endfunction
+
+  task automatic case_poison_clear_race();
+    bit [33:0] ways[8];
+    bit [15:0] tag;
+    bit [13:0] device_tag;
+    int set;
+    case_begin("poison_clear_race");
+    set = -1;
+    for (int round = 0; round < 6; round++) begin
+      clear_logs();
+      set = empty_set(set + 1);
+      if (set < 0) begin
+        fail("bench: no empty set left in slice 0");
+        break;
+      end
+      for (int w = 0; w < 8; w++) begin
+        ways[w] = make_line(0, set, 'h1A00 + 8 * round + w);
+        expect_host(RD_SHARED, ways[w], tag);
+      end
+      settle();
+      for (int w = 0; w < 8; w++)
+        if (model.tracked_way(ways[w]) != w) fail($sformatf("bench: line %0d of set %0d not in way %0d", w, set, w));
+
+      // a double error in way 2m, made by the write of way 2m + 1
+      for (int m = 0; m < 4; m++) begin
+        inject_now(0, m, 1'b1, 3, 17);
+        host_op(RD_OWN, ways[2 * m + 1]);
+      end
+      host_op(RD_SHARED, ways[1]);
+      for (int m = 0; m < 4; m++) expect_host(EVICT, ways[2 * m], tag);
+      settle();
+
+      for (int k = 0; k < 4; k++)
+        for (int m = 0; m < 4; m++)
+          expect_host((model.tracked_state(ways[2 * m + 1]) == 2'd2) ? RD_SHARED : RD_OWN, ways[2 * m + 1], tag);
+      tick(round);
+      reg_write(REG_POISON_CLEAR, {22'd0, 2'd0, 8'(set)});
+      model.poison_clear(0, set);
+      settle();
+
+      for (int m = 0; m < 4; m++) expect_device(DEV_READ, ways[2 * m + 1], device_tag);
+      settle();
+    end
     close_case();
   endtask
 
