@@ -270,3 +270,33 @@ one-group netlist (timing, the tree builder, equivalence) backed P1 and P6.
      - low
      - Flat timing is run again after any slice change.
      - Specification, Spare cells
+
+Respin (release 1.2)
+--------------------
+
+The first release run of 1.2 (commit ``4e8bc3d``) passed sign-off at both
+levels and showed one fault that the reviews had not named, when its
+hand-off abstract was compared with release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The respin placed the top's pins again after the first global
+       placement, by the loads of the new netlist. 273 of 524 signal pins
+       moved along their edge or to another layer (``apb_prdata[14]`` from
+       y = 38.9 to 8.9 um), against the abstract that the chip's floorplan
+       uses. Sign-off judges no earlier release's pins, and the floorplan
+       check held only their edges and the order of the interfaces.
+     - high
+     - Every signal pin is made on its released shape from a table of the
+       released top's routed DEF, and the pin stage stops on any difference.
+     - Floorplan and scan check, item ``pins/released`` (placed and routed
+       top), with two broken cases; the hand-off's LEF comparison against
+       release 1.1's abstract

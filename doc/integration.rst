@@ -44,13 +44,14 @@ Release 1.2
 -----------
 
 Release 1.2 has 1.1's function in its RTL and respins the top with 420
-spare cells (``spare_*``, outputs open) in its band. It is not released, and
-its hand-off views have not been built. The die, the ports, the pin order,
-the macro placement and the slices are those of 1.0, and the hand-off's pin
-comparison must find the LEF's pins equal to 1.0's. Every other view of the
-top changes: the netlist, GDS, SPEF, Liberty, the stand-alone constraints'
-reference pins and the scan patterns of all twelve top chains, which hold
-469 to 470 flops in the working build (R6).
+spare cells (``spare_*``, outputs open) in its band. The die, every signal
+pin's shape and layer, the pin order, the macro placement and the slices are
+those of 1.0, so the abstract's pins equal 1.0's and 1.1's, and the slice's
+views are 1.0's. Every other view of the top changes: the netlist, GDS,
+SPEF, Liberty, the stand-alone constraints' reference pins and the scan
+patterns of all twelve top chains, which hold 469 to 470 flops. ``make
+handoff`` on the release build of 1.2 (H6) writes them into
+``build/handoff/``.
 
 Views
 -----

@@ -525,6 +525,236 @@ estimate. Area is the die.
      - 0
      - 0 beyond stock
      - 100,541
+   * - R7
+     - both
+     - 6464b40
+     - first release run of 1.2, flow of 4e8bc3d from a clean checkout, routed; files equal to R6 and to 1.0's slice
+     - +106.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 100,541
+   * - F8
+     - assembly
+     - 6464b40
+     - flat timing of R7
+     - +74.3
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - n/a
+   * - S27
+     - slice
+     - d0eff8b
+     - first release run of 1.2, ``--release``, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S28
+     - top
+     - 6464b40
+     - first release run of 1.2, ``--release``, SIGNOFF PASS; not released, since its pins had moved (H5)
+     - +120.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H5
+     - top
+     - 6464b40
+     - hand-off of R7, every read-back passes; 273 of 524 LEF pins differ from 1.1's (H4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R8
+     - both
+     - 6464b40
+     - second clean checkout of 4e8bc3d, flow; files equal to R7
+     - +106.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 100,541
+   * - S29
+     - slice
+     - d0eff8b
+     - whole sign-off of R8 with ``--record`` (``runs/signoff.csv`` removed first), SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S30
+     - top
+     - 6464b40
+     - whole sign-off of R8 with ``--record`` after S29, SIGNOFF PASS
+     - +120.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - R9
+     - top
+     - 6464b40
+     - flow of c0de6d2 on the working build from global placement, pins on their released shapes, routed
+     - +121.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 100,541
+   * - F9
+     - assembly
+     - 6464b40
+     - flat timing of R9
+     - +74.3
+     - 0
+     - +7.6
+     - n/a
+     - n/a
+     - n/a
+   * - S31
+     - top
+     - 6464b40
+     - whole sign-off of R9 with ``--record``, SIGNOFF PASS
+     - +128.4 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - R10
+     - both
+     - 6464b40
+     - second release run of 1.2, flow of e6cb515 from a clean checkout; files equal to R9
+     - +121.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 100,541
+   * - F10
+     - assembly
+     - 6464b40
+     - flat timing of R10
+     - +74.3
+     - 0
+     - +7.6
+     - n/a
+     - n/a
+     - n/a
+   * - S32
+     - slice
+     - d0eff8b
+     - second release run of 1.2, ``--release``, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S33
+     - top
+     - 6464b40
+     - second release run of 1.2, ``--release``, SIGNOFF FAIL on ``record`` alone (cell area 2.8% over the record)
+     - +128.4 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - R11
+     - both
+     - 6464b40
+     - release run of 1.2, flow of 910f28c from a clean checkout; files equal to R9
+     - +121.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 100,541
+   * - F11
+     - assembly
+     - 6464b40
+     - flat timing of R11
+     - +74.3
+     - 0
+     - +7.6
+     - n/a
+     - n/a
+     - n/a
+   * - S34
+     - slice
+     - d0eff8b
+     - release run of 1.2, ``--release``, SIGNOFF PASS
+     - +84.3 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S35
+     - top
+     - 6464b40
+     - release run of 1.2, ``--release``, SIGNOFF PASS
+     - +128.4 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H6
+     - top
+     - 6464b40
+     - hand-off of R11, every read-back passes, LEF pins equal to 1.1's (H4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - M1
+     - slice
+     - d0eff8b
+     - ``--only bench,coverage,mutants`` with the bench cases for the slice's survivors and its fail-map run, 29 of 30 and 19 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - G1
+     - top
+     - 6464b40
+     - ``--only gatesim,bench`` with M1's bench, both passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - G2
+     - slice
+     - d0eff8b
+     - ``--only gatesim`` with M1's bench and run list, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop
@@ -605,6 +835,15 @@ R5, S23, R6, F7, S24, S25, L2 and S26 are release 1.2 on the working build, with
 the slice's layout of 1.0 (``respin_1_2.rst``). The stage rows of R5 and R6 give the
 sign-off modes' constraints on the routed top.
 
+R7 to S35 and H5, H6 are release 1.2's three release runs, each one ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout (``release.rst``,
+Release 1.2): R7, S27, S28, F8 and H5 on 4e8bc3d, whose pins had moved; R8,
+S29 and S30, a second clean checkout of 4e8bc3d with ``--record``; R9, F9 and
+S31 on the working build after the pin fix; R10, F10, S32 and S33 on
+e6cb515, which failed ``record``; R11, F11, S34, S35 and H6 on 910f28c, the
+release. M1, G1 and G2 ran on the working build after the release, with the
+bench cases for the slice's survivors (commit 4c42a8e).
+
 n/r: not recorded by that run. Records:
 
 - ``slice_placement.rst``: P1 to P2, event inputs registered at the slice pins.
@@ -629,5 +868,7 @@ n/r: not recorded by that run. Records:
 - ``eco_bi_count.rst``: E1, S18 and S19, the ECO of release 1.1.
 - ``respin_1_2.rst``: R5, S23, R6, F7, S24, S25, L2 and S26, release 1.2's top with
   spare cells on the working build.
-- ``signoff_excerpts.rst``: the worst paths and main items of the release
-  runs of 1.0 (S16, S17) and of the ECO (S19).
+- ``release.rst``, Release 1.2: R7 to S35, H5 and H6, release 1.2's release
+  runs and the pin fix.
+- ``signoff_excerpts.rst``: the worst paths and main items of release 1.2's
+  release run (S34, S35), generated by ``scripts/signoff_excerpts.py``.

@@ -10,7 +10,10 @@ buffers, and R6 is the flow after the fix (commit c2c9789), done again from
 global placement. F7 is the flat timing of R6, and S24 the top's whole
 sign-off run of R6 with ``--record``, which found the slice's run S11 in the
 build. None of these runs is the release run of 1.2, which must be one
-``make signoff`` from a clean checkout.
+``make signoff`` from a clean checkout. The release runs that followed found that
+R6's top pins had moved against 1.0's; the pins now come from a table of the
+released DEF, and the released layout is R11's (``release.rst``, Release
+1.2).
 
 Slice
 -----
