@@ -185,7 +185,7 @@ within 0.3% of one another.
 From release 1.2 the top's logic holds 17 more registers (``BI_COUNT`` and
 one address bit) and 30 spare flops. The spare flops have their clock, data,
 scan input and scan enable tied low, and no chain passes through them. In
-the working build of 1.2 (R6) the top's chains hold 469 (chains 0, 1, 3, 5,
+the working build of 1.2 (R6) and its release build (R11) the top's chains hold 469 (chains 0, 1, 3, 5,
 6, 8, 10, inverted at ``scan_out``) or 470 flops (2, 4, 7, 9, 11, true), with
 4 lockup latches (chains 0, 5, 6, 7), and a full load takes 470 cycles.
 

@@ -297,3 +297,135 @@ The ECO's LEF pins equal 1.0's::
     CHECK PASS build/handoff_bi_count/snoop_filter.lef: the 526 pins of snoop_filter match build/handoff/snoop_filter.lef in name, direction, use, layer and shape
 
 and ``make handoff-test`` rejected 7 of 7 broken copies.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 910f28c. It took three release runs, each from a clean
+checkout whose ``build/`` was an empty folder::
+
+    make -j2 signoff SIGNOFF_FLAGS=--release
+    make handoff HANDOFF_RUN=H<n>
+    make handoff-test
+
+First run, 4e8bc3d
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` built both levels (R7) and the flat timing (F8), and exited
+0 after 98 minutes::
+
+    SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (S27)
+    SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (S28)
+
+Beside it a second clean checkout of the same commit, with
+``runs/signoff.csv`` removed, ran ``make -j2 signoff SIGNOFF_JOBS=6`` (whole
+runs with ``--record``, R8, S29 and S30, 114 minutes, exit 0). The two builds
+came out byte for byte the same, and the top equal to R6 of the working
+build. The slice equals 1.0's release build in its final DEF, netlist,
+parasitics, GDS, abstract and timing views. The new ``runs/signoff.csv`` held
+the rows of S25 and S26 unchanged, without those of the ECO configuration,
+which left with the fold (a36d83a).
+
+H5 built the hand-off views and every read-back passed. Its abstract,
+compared with 1.1's (H4) by ``scripts/compare_lef_pins.py``, did not::
+
+    CHECK FAIL lef pins: pin apb_paddr[0]: shapes moved; lost M4 (0 0.864 0.084 0.888); gained M6 (0 1.28 0.069 1.312)
+    CHECK FAIL lef pins: pin apb_prdata[14]: shapes moved; lost M4 (0 38.88 0.084 38.904); gained M4 (0 8.928 0.084 8.952)
+    CHECK FAIL lef pins: 273 pins differ, the first 20 listed
+
+The top's pins were placed after the first global placement, inside the
+stretches of their edges, by the placer, which follows the loads. The new
+netlist and the spares moved the loads, so 273 of 524 signal pins moved
+along their edge or changed layer. Sign-off judges no earlier release's
+pins, and the floorplan check held only edges and the order of the
+interfaces. The die, the macro places and the slice places were unchanged.
+4e8bc3d was therefore not released.
+
+The fix (c0de6d2) writes the released top's signal pins from its routed DEF
+into ``flow/snoop_filter/pins_released.tsv`` (``scripts/pin_table.py``, from
+the clean-checkout build of 13e54cf), and the pin stage makes each shape from
+that table and stops on any port left out or any shape that differs. The
+floorplan and scan check gained the item ``pins/released`` (e6cb515), which
+fails on R7's top (273 of 524 pins moved) and passes on 1.0's.
+
+The working build ran the top's flow again from global placement (R9). The
+stage placed 524 pins, moved three ``scan_in`` buffers back to their pins,
+and routed with no overflow and no DRC. The flow's sign-off modes read +121.4
+ps setup at SS and +7.6 ps hold at FF, and the flat timing (F9) +74.3 and
++7.6 ps. S31 judged R9 in a whole run with ``--record`` and passed, with 29
+checks (setup +128.4 ps, hold +9.9 ps, 4,531.1 um2 of cells, 166.78 mW). The
+bench files in the working tree changed while S31 ran, after its bench
+check; its mutant check, which started later, may have read the new ones.
+Its figures come from the layout and the bench check.
+
+Second run, e6cb515
+~~~~~~~~~~~~~~~~~~~
+
+The second release run (R10, F10) started before S31 had written its record,
+so its top was compared with the figures of the old pins::
+
+    SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (S32)
+    FAIL  record       18 of 19 items passed
+            fail cell_area_um2: 4531.1, recorded as 4409.4 (within 88.2)
+    SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: record; ...                       (S33)
+
+The top's cell area grew by 2.8%, and its placed cells from 29,618 to
+30,645. Most of the new cells are hold buffers, 1,698 against R7's 773, and
+hold at FF rose from +4.2 to +9.9 ps. We did not trace which port paths
+took them. Its final
+DEF, netlist, parasitics and GDS have the SHA-256 sums of R9. The own checks
+of that run all passed. 910f28c commits S31's record.
+
+Third run, 910f28c
+~~~~~~~~~~~~~~~~~~
+
+910f28c differs from e6cb515 in ``runs/signoff.csv`` alone. ``make signoff``
+built both levels again (R11, F11), byte for byte equal to R9 and R10, and
+exited 0 after 103 minutes at 12 sign-off jobs::
+
+    SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (S34)
+    SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (S35)
+
+The main figures of S35 are those of S31: setup +128.4 ps at SS
+(``host_rsp_ready`` to ``g_landing[2].u_host.in_ready``), hold +9.9 ps at FF
+(``host_req_data[49]`` to ``u_host_input.port_data[49]``), shift setup
++2,713 ps, 166.8 mW, drop 2.132% on VSS, coverage 100.0% of lines and 99.8%
+of branches, mutants 93.3% and 100%. S34's equal S27's.
+
+Own checks of the same run::
+
+    SCAN SHIFT PASS: 12 chains
+    SCAN SHIFT PASS: 60 chains
+    XCHECK checked 497 clk edges and 55 pclk edges after release, 0 unknown samples
+    VDD: snoop_slice 0.31486 % + snoop_filter 1.44400 % = 1.75886 % (at most 3.0) PASS
+    VSS: snoop_slice 0.41057 % + snoop_filter 2.13200 % = 2.54257 % (at most 3.0) PASS
+    FLOORPLAN PASS snoop_slice: 23 of 23 checks met
+    FLOORPLAN PASS snoop_filter: 34 of 34 checks met
+    FLOORPLAN PASS snoop_filter: 35 of 35 checks met
+    FLAT snoop_filter func slow copies 4 wns 74.3 tns 0.0 hold 37.1 ps
+    FLAT snoop_filter func fast copies 4 wns 326.8 tns 0.0 hold 7.6 ps
+    FLAT snoop_filter shift slow copies 4 wns 2710.7 tns 0.0 hold 37.1 ps
+
+The reset check passed on the RTL and on the routed netlists. The second
+floorplan line is the placed top and the third the routed top, both with
+``pins/released`` (0 of 524 pins moved) and the spare items. The flat timing
+of ``bist`` equals ``func``. The top's chains hold 469 or 470 flops with 4
+lockup latches, as in R6.
+
+H6 built the views on that build, and every read-back passed. The
+``MANIFEST`` names the release commit and the run::
+
+    commit  910f28c1537605bbe07e10f5776376294a04506d
+    run     H6
+
+The abstract's pins equal 1.1's (H4)::
+
+    CHECK PASS .../rel12/handoff/snoop_filter.lef: the 526 pins of snoop_filter match .../rel11/handoff/snoop_filter.lef in name, direction, use, layer and shape
+
+and ``make handoff-test`` rejected 7 of 7 broken copies.
+
+After the release, 4c42a8e added the bench cases for the slice's surviving
+mutants and the fail-map run to the slice's list (M1, G1 and G2 on the
+working build). No release run has judged that bench. CI on a clean clone of
+4c42a8e with an empty HOME passed 14 of 14 steps in 42.5 minutes at
+``CI_JOBS=3``, beside the third release run, and was not timed alone.
