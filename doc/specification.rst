@@ -1363,10 +1363,10 @@ edges, so the tree's own skew is smaller. The slice copies' mean arrivals
 lie between 469.5 and 473.8 ps at SS and 265.1 and 270.9 ps at FF, within
 6 ps of one another, which shows the balance through the slice's timing view.
 
-Clock gates. The design has no clock gate. No RTL module instantiates one,
-and synthesis and the layout flow may not use the kit's ICG cells, so every
-flop is clocked free and holds its value through its own enable. The routed
-netlists of both levels hold no ICG cell.
+Clock gates. Release 1.3 gates the clocks of register groups that hold
+their value in most cycles. Every gate is an instance of the wrapper
+``clock_gate``, and the groups, enables and figures are in Clock gating
+below. Synthesis infers no gate of its own, and the layout flow adds none.
 
 Lockup latches. A scan chain of the top keeps the flops of each clock
 together, so it passes between ``pclk`` and ``clk`` at most once. Where it
@@ -1421,6 +1421,207 @@ period.
 
 The four reset synchronizers sit together near the west edge (x about
 9 um, y 72 to 76 um).
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 clocks every register in every cycle. At the workload most of
+the standard-cell power is clock power into registers that hold their value.
+The table gives release 1.2's sign-off power at the workload (``test=workload``,
+mode ``func``, TT), split as the power check splits it. Standard-cell power is
+the total less the macros. At the top the macros include the four slices at
+their own run's power and the two register files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - group (mW)
+     - slice (S34)
+     - top (S35)
+   * - clock network
+     - 2.54
+     - 3.17
+   * - registers
+     - 5.85
+     - 6.42
+   * - combinational logic
+     - 0.93
+     - 2.82
+   * - standard cells
+     - 9.32
+     - 12.41
+   * - macros
+     - 25.79
+     - 154.37
+   * - total
+     - 35.10
+     - 166.78
+
+A register draws about 1.1 uW at the workload whatever its unit (5,182
+slice flops draw 5.85 mW), so its clock pin, not its data, sets its power.
+We gate a register group when it has one load condition, holds at least 8
+flops and loads in under half of the workload cycles. The gate's enable is
+that load condition, and each register keeps its own load condition in the
+RTL. A gate therefore only removes edges at which its registers would have
+reloaded their own value, and the design behaves as in release 1.2 with any
+gate held open. The aim is a standard-cell power at the workload at least
+25% below release 1.2 at each level, read from the sign-off power check.
+
+Gated groups
+^^^^^^^^^^^^
+
+Every gate is a ``clock_gate`` instance named ``u_gate`` in the generate
+block of its group. The enable share is the fraction of workload cycles in
+which the enable is high. The estimates below come from the load conditions
+and the workload's rates; the figures measured on the gated RTL are in the
+table after this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 32 26
+
+   * - unit
+     - group (words x bits)
+     - enable and its source
+     - estimated share
+   * - slice queues ``u_input``, ``u_retry``, ``u_host_result``,
+       ``u_device_result``, ``u_metadata``
+     - body words, 7 x 56, 56, 35, 27 and 39
+     - the word under the write pointer while the body is not full
+       (registers ``write_ptr`` and ``body_count``)
+     - 1 in 7
+   * - slice queue ``u_back_invalidate``
+     - body words, 3 x 60
+     - as above
+     - 1 in 3
+   * - ``u_pending``
+     - entry fields, 15 x 71 (``wait_on``, ``line``, ``op``, ``tag``,
+       ``ifid``, ``reason``, ``held``, ``way``, ``protect``, ``code``)
+     - the entry is allocated, written by a pass, or named by a metadata
+       response (stage-4 registers of the pipeline and the registered
+       ``mr_valid`` and ``mr_entry``, three to four gate levels)
+     - under 5%
+   * - ``u_inflight``
+     - lines, 32 x 34
+     - the entry is offered to either port (registers ``host_offered``,
+       ``host_ifid``, ``dev_offered``, ``dev_ifid``)
+     - 2 in 32
+   * - ``g_queue[s].u_queue``
+     - slots, 4 queues x 4 x 56
+     - the slot takes the host or device head's write (``slot_valid``
+       registers and the heads' slice bits through the head mux)
+     - 25% for the two end slots, little for the middle ones
+   * - ``u_host_input``
+     - buffer slots, 8 x 53
+     - the slot under the write pointer while the buffer is not full
+       (registers)
+     - 1 in 8
+   * - ``u_dev_input``
+     - buffer slots, 2 x 51
+     - as above
+     - 1 in 2
+   * - ``g_landing[s].u_host``, ``g_landing[s].u_dev``,
+       ``u_meta.g_channel[s].u_landing``
+     - landing slots, 2 x 35, 2 x 27, 2 x 39 a slice
+     - the slot under the write pointer while ready is high (registers)
+     - 1 in 2
+   * - ``u_meta``
+     - recorded sequence numbers, 4 slices x 75
+     - a refetch of that slice is issued (refetch head register and the
+       8-bit compare with the spill count)
+     - under 5%
+   * - ``u_core_regs``
+     - ``corr_count``, ``uncorr_count``, ``bi_count`` (16 each),
+       ``read_held`` (22)
+     - reset, a clearing write or a count to add (registered pulse sums
+       and ``bi_sent``); for ``read_held`` an access
+     - under 1%
+
+The two error counters reload their own value in every cycle in release
+1.2. Their RTL now loads only on a nonzero sum, which gives the same value,
+so that the counter has a load condition to gate.
+
+Groups left free
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - group
+     - reason
+   * - slice queue heads, ``u_pending`` send and candidate registers, lookup
+       queue output flops, single-slot landing buffers
+     - they load whenever their queue is empty, which is most cycles
+   * - ``u_pipe`` stage registers (1,050 flops)
+     - they load in every cycle and have no load condition. Gating them on
+       the stage valid bits would change what they hold while a stage is
+       empty
+   * - tag and PLRU read capture flops
+     - they load in every cycle by design, so that no logic sits on the read
+       path
+   * - ``u_pending`` entry control (7 flops an entry), pointers and counts
+     - under 8 flops a group
+   * - BIST test registers in the memory wrappers (13, 4 and 1 flops a macro)
+       and the BIST controller (20 flops)
+     - the test registers load the broadcast in every cycle, and an enable
+       would need the test enable and two cycles of drain. Together they
+       draw about 0.09 mW a slice and 0.02 mW at the top, under 1%
+   * - APB registers (61 flops on ``pclk``)
+     - they draw 0.008 mW in all at 100 MHz
+   * - port input flops (``port_data`` of both request ports, the metadata
+       response)
+     - they load every cycle from the port
+
+Estimate
+^^^^^^^^
+
+A gated register saves about 1.4 uW in each cycle in which its gate is
+closed: 1.1 uW of its own and 0.45 uW of clock network (2.54 mW over the
+slice's 5,200 clock sinks). A gate costs about 1.5 uW, since it sees every
+edge. In the slice, 2,736 flops are gated under 53 gates, and about 2,410 of
+them are closed in the average cycle, which saves about 3.3 mW of 9.32 mW
+(35%). At the top, 3,688 flops are gated under 90 gates and about 2,985 are
+closed, which saves about 4.0 mW of 12.41 mW (33%). These are estimates, and
+the sign-off power run decides.
+
+Timing of the gates
+^^^^^^^^^^^^^^^^^^^
+
+The kit's gate (``ICGx1_ASAP7_75t_R``) latches its enable while the clock is
+low. Its enable must therefore settle before the rising edge at the gate's
+clock pin, which comes ahead of the registers' edge by the insertion delay of
+the branch below the gate. Each enable above is a register or a few gates
+after registers for that reason. The timer infers the clock-gating setup and
+hold checks from the cell's Liberty and times them in every mode at SS and
+FF. No enable path has an exception.
+
+In ``shift`` the sign-off constraints hold ``scan_en`` at 1, and the timer
+then passes no rising edge through a gate. The flow's own shift analysis and
+the flat timing therefore leave ``scan_en`` free in ``shift``, so that the
+registers behind the gates are still timed.
+
+Reset, memory test and scan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Reset. Of the gated groups only the three counters of ``u_core_regs``
+  take a reset, and their enable holds ``!rst_n``, so they see the clock
+  while the reset is asserted. The other groups have no reset.
+- Memory test. No gated group holds memory-test state. The enables work in
+  ``bist`` as in ``func``, and the pointer clears after the test act on free
+  registers.
+- Scan. Each gate's test enable is ``scan_en``, so every gate is open in
+  shift and every chain shifts through the gated registers. In capture the
+  gates follow their enables. Gated registers stay on the chains.
+
+Clock tree with gates
+^^^^^^^^^^^^^^^^^^^^^
+
+The placer puts each gate by its registers, since the gated net pulls it
+there. The tree builder then builds one tree from the root to the free
+registers and the gates, and one below each gate to its registers. We report
+skew and insertion delay of gated and free registers apart at each level.
 
 Hold margin
 ~~~~~~~~~~~
