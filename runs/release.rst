@@ -1,5 +1,16 @@
-Release 1.0 run
-===============
+Release runs
+============
+
+The RTL was frozen at commit 7d0c3d3. One change followed, in d0eff8b
+(``mutants_baseline.rst``), which synthesizes to the same netlists. Up to
+release 1.1 only the bench, the top's constraints (an input delay on the
+reset ports, ``handoff.rst``), the flat timing script and the documents
+changed. The second RTL change after the freeze is commit 6464b40, which
+folds release 1.1's ``BI_COUNT`` patch into the RTL and bench for release
+1.2. The slice's RTL has not changed since d0eff8b.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 14c0ff0, which changes no input of the flow against
 997740e. We cloned 997740e into a clean checkout whose
@@ -9,12 +20,23 @@ top (S12) in whole runs with ``--record``, and ran the project's own checks.
 ``make handoff`` (H3) and ``make handoff-test`` followed on the same build.
 The release bars then judged each level once more, with ``signoff run
 --release`` into folders of their own (S13 for the slice, S14 for the top).
-The layout is the closing run's (``closing.rst``). The flow's timing, the flat
-clock figures and every sign-off figure of S11 equal those of S9, and
-``runs/signoff.csv`` came out unchanged.
+S16 and S17 judged the same build under the release bars again from a
+checkout of 14c0ff0, and both levels passed. The layout is the closing run's
+(``closing.rst``). The flow's timing, the flat clock figures and every
+sign-off figure of S11 equal those of S9. S11 and S12 wrote
+``runs/signoff.csv`` again unchanged, and S16 and S17 compared with it. We
+did not rebuild the layout from a clean checkout of 14c0ff0 itself.
+
+Against 997740e, 14c0ff0 takes the row ``flat_hold`` out of
+``signoff/pending`` after F6 read that hold met, and runs each bench test and
+directed case in a fork of its own (7f7498b). That cuts the bench's compile
+from 31 minutes to 2, both at four jobs on this machine, and leaves every
+run's printed lines as they were. It also lists ``u_meta.open_seq`` under
+``[[retimed]]`` in the top's sign-off configuration (below), and adds run
+records and documents.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +119,7 @@ Worst slack in sign-off (ps), the same in S11, S13 and S17, and in S12, S14, S15
      - +6.0
 
 Top under the release bars
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 S14 failed the ``rtl`` check, which compares the final netlist's registers
 with the RTL's, on one register. S12 had passed the same check, 6 of 6
@@ -144,7 +166,7 @@ optimised one, and proved every register::
 S17 judged the slice again on 14c0ff0, since the bench changed after S13.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 F6 ran the flat timing script of the release commit, which counts the port
 budgets from the mean clock arrival at the top's own registers, as the top's
@@ -188,21 +210,21 @@ small netlist with one top register and three copies of a block: with the
 narrowing, the port reference moved from a block register to the top's
 (``t0/CLK``), and with constraints that do not source the helper the run
 stopped with "the constraints sourced no helper whose register list could
-be narrowed to the top's". The item ``flat_hold`` left ``signoff/pending``
-after F6.
+be narrowed to the top's".
 
 Hand-off
---------
+~~~~~~~~
 
 H3 built every view from the release build. Its ``MANIFEST`` names commit
-997740e and run H3, and every read-back passed: the LEF (524 signal pins,
+997740e and run H3, since the views were built before the release commit
+and no input of theirs changed after it. Every read-back passed: the LEF (524 signal pins,
 supplies on M8 and M9, obstructions on M1 to M7, 361.53 by 278.10 um), the
 three timing models against the netlist's 524 ports, and the constraints of
 all three modes on the routed netlists with every endpoint constrained.
 ``make handoff-test`` rejected 7 of 7 broken copies.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every one passed, and ``make signoff`` exited 0: the scan shift of all 72
 chains (slice 431 to 432 flops, top 468 with five lockup latches), the
@@ -216,6 +238,99 @@ build byte for byte the same as those of the closing run.
 Release 1.1
 -----------
 
+Release 1.1 adds ``BI_COUNT`` at 0x20 and reads ``ID`` as 0x53460002
+(``doc/interface.rst``). The files named in this section are those of its
+release commit 13e54cf. On this branch the patches and the ECO configuration
+are gone, since 1.2 folds the change into the RTL.
+
+Release 1.1 is a functional ECO on the routed top of 1.0. ``rtl/``, ``tb/``,
+the constraints and the layout stages stay as released, and ``make`` still
+rebuilds 1.0. The RTL and bench changes are patches in ``eco/bi_count`` that
+make applies to a copy, and the ECO stage (``flow/eco.tcl``, ``make eco``)
+edits the released routed database (``doc/specification.rst``, Changes
+after hand-off). Its configuration is ``signoff/snoop_filter_bi_count.toml``,
+with the same limits, a ``[frozen]`` table started from the released routed
+DEF and its own goals.
+
+ECO on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - E1
+     - ECO stage on the release build of 1.0
+     - 457 cells added (373 gates and 17 registers from the patched
+       synthesis, 67 repair buffers), 316 released cells removed, 0 moved,
+       0 resized, 1,208 nets rerouted, 0 router violations
+   * - S18
+     - ``snoop_filter_bi_count``, whole run with ``--record``
+     - SIGNOFF FAIL on ``levels`` alone, 29 checks passed: the build held no
+       sign-off run of the slice
+   * - S19
+     - the same, with the slice's run S11 in the build
+     - SIGNOFF PASS, 30 checks passed, ``levels`` included; 17 figures
+       written to ``runs/signoff.csv``
+   * - own checks
+     - ``make eco-bi_count-checks`` on E1
+     - scan shift of all 60 chains, floorplan and scan check (26 of 26) and
+       flat timing pass; the summed drop is 1.756% (VDD) and 2.540% (VSS),
+       from S19 and S11; the four-state reset check passes on the ECO'd
+       routed netlist with the patched bench
+   * - hand-off
+     - ``make eco-bi_count-handoff``
+     - every view read back, the LEF's 526 pins equal release 1.0's (the
+       LEF is the same file), ``handoff-test`` rejected 7 of 7 broken views
+
+Worst slack before and after the ECO, in ps (the items setup and hold of
+sign-off S16 and S19 at the top's level, the flow's flat timing F6 and E1's
+flat run for the assembly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - top, 1.0
+     - top, 1.1
+     - flat, 1.0
+     - flat, 1.1
+   * - func and bist, setup SS
+     - +101.0
+     - +62.3
+     - +74.3
+     - +40.8
+   * - func and bist, hold FF
+     - +6.0
+     - +6.2
+     - +7.7
+     - +8.0
+   * - shift, setup SS
+     - +4,316
+     - +4,163
+     - +2,686
+     - +2,602
+   * - hold SS, every mode
+     - +32.4
+     - +32.2
+     - +31.7
+     - +31.4
+
+The ECO stage (``flow/eco.tcl``, ``flow/eco.mk``, ``scripts/eco_netlist.py``
+and ``scripts/eco_source.py``) was last run for this release, whose release
+commit still builds it. To run it again it needs the change's RTL and bench
+patches in ``eco/NAME``, a configuration ``signoff/snoop_filter_NAME.toml``
+with the same limits and a ``[frozen]`` table started from the released
+routed DEF, ``ECOS`` and ``NAME_SCAN_CHAIN_OF`` set in ``flow/eco.mk``, and
+the released top's build in ``build/snoop_filter``. It places new cells. A
+change that takes the spares instead needs a stage of its own, which is not
+written.
+
+Release run, 13e54cf
+~~~~~~~~~~~~~~~~~~~~
+
 Release 1.1 is commit 13e54cf. We cloned it into a clean checkout, linked its
 ``build/`` to an empty folder and ran::
 
@@ -226,7 +341,8 @@ Release 1.1 is commit 13e54cf. We cloned it into a clean checkout, linked its
 ``make signoff`` rebuilt both levels of 1.0 to GDS, judged the slice (S20)
 and the 1.0 top (S21) under the release bars, built the ECO (``make eco``)
 on that top, judged the ECO configuration (S22) and ran the project's own
-checks. It exited 0 after 185 minutes.
+checks, the constraint checks of both levels among them. It exited 0 after
+185 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +364,9 @@ The rebuilt files have the SHA-256 sums of the 1.0 release build at both
 levels (synthesis, placed DEF, final DEF, netlist, parasitics, GDS, the
 flow's timing reports) and of E1's ECO (patched synthesis, netlist change,
 final DEF, netlist, parasitics, GDS, timing report, list of removed cells).
-So every figure of the README's targets table and of its Release 1.1
-section comes out as before, and the ``record`` check of each run held the
-main figures within 2% of ``runs/signoff.csv``::
+So every figure of 1.0 and of E1 and S19 above comes out as before, and the
+``record`` check of each run held the main figures within 2% of
+``runs/signoff.csv``::
 
     PASS  record       18 of 18 items passed       (S20)
     PASS  record       19 of 19 items passed       (S22)
@@ -283,11 +399,14 @@ and for the ECO'd top (``make eco-bi_count-checks``)::
     FLAT snoop_filter func fast copies 4 wns 323.0 tns 0.0 hold 8.0 ps
 
 The reset check ran on the RTL and on both routed tops, each with its own
-bench. The floorplan and scan check of this commit has 22 and 26 items; the
-spare items came later, with release 1.2.
+bench. The summed drop reads 1.756% (VDD) and 2.540% (VSS) for both 1.0 and
+1.1, and the flat timing +74.3 ps setup and +7.7 ps hold at FF for the 1.0
+top, +40.8 and +8.0 ps for 1.1. The floorplan and scan check of this commit
+has 22 and 26 items; the spare items came later, with release 1.2.
 
 H4 built the views of both revisions on that build and read each one back.
-Both ``MANIFEST`` files name the release commit and the run::
+Both ``MANIFEST`` files (``build/handoff`` and ``build/handoff_bi_count``)
+name the release commit and the run::
 
     commit  13e54cf16fbdd3aa42ccf76455b4e08a0130f172
     run     H4
@@ -301,12 +420,54 @@ and ``make handoff-test`` rejected 7 of 7 broken copies.
 Release 1.2
 -----------
 
+Release 1.2 folds 1.1's ``BI_COUNT`` into the RTL and bench (commit
+6464b40) and respins the top with spare cells, so that a later small change
+at the top can be made in the metal layers alone. It reads ``ID`` as
+0x53460002, as 1.1 does, since its registers and behaviour are 1.1's
+(``doc/interface.rst``). The top keeps its outline, macro places and every
+signal pin's shape and layer, which the flow makes from a table of 1.0's
+routed DEF. The slice keeps its RTL, constraints and stages, and its layout
+came out from a clean checkout byte for byte equal to 1.0's (final DEF,
+netlist, parasitics, GDS, abstract and timing views).
+
+The stage ``2_4_spares`` places 30 groups of 13 spares and a tie cell (420
+cells, 1.7% of the top's own cells) on a 10 by 3 grid over the logic band,
+fixed and held from repair, the clock tree, hold fixing and fill. The plan,
+with the kinds derived from the cells that 1.1 took, the pitch and the
+total, is in ``doc/specification.rst`` (Spare cells), and its review in
+``doc/design_review.rst``. The floorplan and scan check holds the spares to
+the plan, and the pins to the released table, on the placed and the routed
+DEF.
+
 Release 1.2 is commit 910f28c. It took three release runs, each from a clean
 checkout whose ``build/`` was an empty folder::
 
     make -j2 signoff SIGNOFF_FLAGS=--release
     make handoff HANDOFF_RUN=H<n>
     make handoff-test
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - runs
+     - result
+   * - 4e8bc3d
+     - R7, S27, S28, F8, H5
+     - SIGNOFF PASS at both levels, but 273 of 524 signal pins of the
+       abstract had moved against 1.1's, since the placer put them again by
+       the new netlist's loads. Not released; the pins now come from the
+       released table (c0de6d2, e6cb515).
+   * - e6cb515
+     - R10, S32, S33, F10
+     - slice SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone, with a cell
+       area 2.8% over the recorded one. S31, a whole run of the same layout
+       with ``--record`` on the working build, wrote ``runs/signoff.csv``
+       again (910f28c).
+   * - 910f28c
+     - R11, S34, S35, F11, H6
+     - SIGNOFF PASS at both levels under the release bars, every own check
+       passed, hand-off views with a ``MANIFEST`` that names 910f28c
 
 First run, 4e8bc3d
 ~~~~~~~~~~~~~~~~~~
@@ -372,8 +533,8 @@ so its top was compared with the figures of the old pins::
 The top's cell area grew by 2.8%, and its placed cells from 29,618 to
 30,645. Most of the new cells are hold buffers, 1,698 against R7's 773, and
 hold at FF rose from +4.2 to +9.9 ps. We did not trace which port paths
-took them. Its final
-DEF, netlist, parasitics and GDS have the SHA-256 sums of R9. The own checks
+took them. Its final DEF, netlist, parasitics and GDS have the SHA-256 sums
+of R9. The own checks
 of that run all passed. 910f28c commits S31's record.
 
 Third run, 910f28c
@@ -426,6 +587,70 @@ and ``make handoff-test`` rejected 7 of 7 broken copies.
 
 After the release, 4c42a8e added the bench cases for the slice's surviving
 mutants and the fail-map run to the slice's list (M1, G1 and G2 on the
-working build). No release run has judged that bench. CI on a clean clone of
-4c42a8e with an empty HOME passed 14 of 14 steps in 42.5 minutes at
-``CI_JOBS=3``, beside the third release run, and was not timed alone.
+working build). No release run has judged that bench.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Each clean build of the top from c0de6d2 on came out byte for byte the
+same. Against 1.1 (E1 and S19), with slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - top, setup SS, func and bist (sign-off)
+     - +62.3
+     - +128.4
+   * - top, hold FF (sign-off)
+     - +6.2
+     - +9.9 (``host_req_data[49]`` to its input register)
+   * - top, shift setup SS (sign-off)
+     - +2,607
+     - +2,713
+   * - flat, setup SS, func and bist
+     - +40.8
+     - +74.3 (inside a slice, as in 1.0)
+   * - flat, hold FF
+     - +8.0
+     - +7.6
+   * - ``BI_COUNT`` counter, setup SS
+     - +62.3 (the top's worst path)
+     - +203.7 (``bi_count[0]`` to ``bi_count[14]``, flops at x 167 to
+       177 um, y 87 to 95 um; our timer on S31's constraints and
+       parasitics)
+   * - top cells, synthesis (sign-off ``size``)
+     - 24,342
+     - 24,342 (the same RTL as 1.1's patched copy)
+   * - top cell area, placed (sign-off)
+     - 4,458.0 um2
+     - 4,531.1 um2, spares included
+   * - top registers
+     - 5,641
+     - 5,641, and 30 spare flops
+   * - top wire length
+     - 389,612 um
+     - 389,660 um
+   * - power at the workload
+     - 166.8 mW
+     - 166.8 mW
+   * - IR drop, top's worst rail
+     - 2.130%
+     - 2.132% (VSS)
+   * - spare cells
+     - none
+     - 420 in 30 groups
+
+CI
+~~
+
+CI on a clean clone of a36d83a (release 1.2's RTL, bench and flow but for
+the released pins) with an empty HOME, alone on the machine at CI's default
+of 8 jobs, passed 14 steps in 15.9 minutes (954 s), apt included. The most
+costly step was the top's bench, coverage and mutants (653 s). Later
+commits add the released-pin table and its check's four test runs, and the
+bench cases of M1, which add about 10 s to each bench run. CI on a clean
+clone of 4c42a8e with an empty HOME passed 14 of 14 steps in 42.5 minutes
+at ``CI_JOBS=3``, beside the third release run, and was not timed alone.
