@@ -300,3 +300,97 @@ hand-off abstract was compared with release 1.1's.
      - Floorplan and scan check, item ``pins/released`` (placed and routed
        top), with two broken cases; the hand-off's LEF comparison against
        release 1.1's abstract
+
+Clock gating (release 1.3)
+--------------------------
+
+The clock-gating plan (Specification, Clock gating) was reviewed in the same
+way before its RTL was written, against the statement of work and the asks
+of release 1.3, by working each gated group through the release 1.2 RTL.
+Three small timing cases on the kit's gate and scan flop backed C1 and C2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The shift constraints hold ``scan_en`` at 1, so every gate's test
+       enable is a constant 1. The open-source timer then passes no rising
+       edge through the gate: in a case of one gate and two scan flops the
+       chain hop out of the gated flop was an unconstrained endpoint, and the
+       gate's own check on its test enable was not timed. The plan covered
+       only the flow's own analyses.
+     - high
+     - None in the constraints. The layout tool's timer and the sign-off
+       timer both pass the clock through a gate held open by its test
+       enable, and S36 times the gated slice in ``shift`` with every clock
+       pin reached. The flow's clock report runs in ``shift`` too and stops
+       on a register that no clock reaches.
+     - Sign-off ``constrained`` and ``slack`` in ``shift`` at both
+       levels (S36 for the slice); ``make LEVEL-clocks``
+   * - C2
+     - The gates of ``u_core_regs`` opened on a decoded write or access,
+       built from the ``pclk`` flops ``xaddr`` and ``xwrite``. Every
+       ``pclk`` to ``clk`` path carries the crossing's maximum delay and has
+       no hold check, so the gates' enable checks fell under that exception.
+     - medium
+     - The enables open for any access in progress, ``req_seen`` and
+       ``xack``, which are ``clk`` registers and a superset of every write
+       and access.
+     - Sign-off ``slack`` and ``exceptions`` at the top in every mode
+   * - C3
+     - The body words of the slice's ``u_input`` take the ``lk_`` pins
+       straight, and the top's landing slots take slice outputs. Port
+       budgets count from the registers' mean clock arrival, and sign-off
+       holds port registers near that mean, while a gated branch arrives
+       through the gate's own delay. The plan said nothing of them.
+     - medium
+     - The tree builder balances gated and free branches, and the flow's
+       clock report gives their insertion apart at each level. The plan
+       names these registers (Registers on port paths).
+     - Sign-off ``clocks`` and ``slack`` at both levels, the flat timing,
+       ``make LEVEL-clocks``
+   * - C4
+     - The write-back buffer, one of the groups that the release asks about,
+       was missing from the plan.
+     - low
+     - Listed as free: its 298 data flops load in every cycle.
+     - This table and the plan
+   * - C5
+     - The BIST sequencer and the configuration registers were left free for
+       want of power, and the plan put the BIST logic at 0.02 mW at the top,
+       where S35 reads 0.149 mW over 137 flops.
+     - low
+     - The sequencer and the configuration fields of ``u_core_regs`` are
+       gated. The BIST broadcast and compare registers load in every cycle
+       and stay free for that reason. The APB registers stay free with their
+       figure.
+     - Bench ``+test=bist``, ``+test=ecc_counters`` and the reset runs;
+       sign-off power at both levels
+   * - C6
+     - The lookup queues' enable is about nine gate levels from the input
+       buffers, not the few that the plan claimed for every enable.
+     - low
+     - The plan states its depth, and the flow reports its gating slack.
+     - Flow and sign-off gating setup at SS
+   * - C7
+     - The plan pointed to a table of measured shares that did not exist, its
+       rule of "under half of the cycles" excluded groups that it gated, and
+       1.1 plus 0.45 uW is not 1.4.
+     - low
+     - The table carries the measured shares, the rule is that a gate must
+       pay for itself, and the figure is 1.5 uW.
+     - ``scripts/gate_activity.py`` on the bench's workload run
+   * - C8
+     - The spare-cell procedure clocks a spare flop from the nearest
+       register's leaf, which may now lie below a gate, so the spare would
+       see only that gate's edges.
+     - low
+     - The spare and the functional change's new registers take the leaf of
+       the nearest free register.
+     - The next change's run record

@@ -1043,8 +1043,9 @@ A metal-only change takes spares as follows.
 - The change script clears a spare's don't-touch mark, moves its inputs from
   the tie net to the change's nets and sets the mark again. Its ``[frozen]``
   table keeps ``base_layers`` and lists the spares it took under ``except``.
-- A spare flop's clock joins the clock leaf net of the nearest register on
-  the same clock, so that it arrives within that leaf's skew. Its scan input
+- A spare flop's clock joins the clock leaf net of the nearest free
+  register on the same clock (one that no clock gate drives), so that it
+  arrives within that leaf's skew and sees every edge. Its scan input
   and enable stay tied, so it stays off the chains. It has no reset pin, so a
   reset is built into its data with the ``AO32`` or the ``AOI22``.
 - A path into a spare flop must meet the 10 ps hold margin without new
@@ -1460,41 +1461,51 @@ their own run's power and the two register files.
 
 A register draws about 1.1 uW at the workload whatever its unit (5,182
 slice flops draw 5.85 mW), so its clock pin, not its data, sets its power.
+The clock network adds about 0.45 uW a clock sink (2.54 mW over the slice's
+5,200 sinks). A gate costs about as much as one register, since it sees
+every edge.
+
 We gate a register group when it has one load condition, holds at least 8
-flops and loads in under half of the workload cycles. The gate's enable is
-that load condition, and each register keeps its own load condition in the
-RTL. A gate therefore only removes edges at which its registers would have
-reloaded their own value, and the design behaves as in release 1.2 with any
-gate held open. The aim is a standard-cell power at the workload at least
-25% below release 1.2 at each level, read from the sign-off power check.
+flops and is idle long enough for its gate to pay for itself, which means
+more than one closed flop in the average cycle. The gate's enable is that
+load condition or a superset of it, and each register keeps its own load
+condition in the RTL. A gate therefore only removes edges at which its
+registers would have reloaded their own value, and the design behaves as in
+release 1.2 with any gate held open. The aim is a standard-cell power at the
+workload at least 25% below release 1.2 at each level, read from the
+sign-off power check.
 
 Gated groups
 ^^^^^^^^^^^^
 
-Every gate is a ``clock_gate`` instance named ``u_gate`` in the generate
-block of its group. The enable share is the fraction of workload cycles in
-which the enable is high. The estimates below come from the load conditions
-and the workload's rates; the figures measured on the gated RTL are in the
-table after this one.
+Every gate is a ``clock_gate`` instance. The estimated share is the fraction
+of workload cycles in which the enable is high, from the load conditions and
+the workload's rates. The measured share comes from the gated RTL in the
+bench's ``+test=workload`` run (``scripts/gate_activity.py``, which counts
+each gate's open edges over the whole run), as the mean over the group's
+gates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 32 26
+   :widths: 20 20 30 15 15
 
    * - unit
      - group (words x bits)
      - enable and its source
      - estimated share
+     - measured share
    * - slice queues ``u_input``, ``u_retry``, ``u_host_result``,
        ``u_device_result``, ``u_metadata``
      - body words, 7 x 56, 56, 35, 27 and 39
      - the word under the write pointer while the body is not full
-       (registers ``write_ptr`` and ``body_count``)
+       (registers ``write_ptr`` and ``body_count``, two gate levels)
      - 1 in 7
+     - 14.3%
    * - slice queue ``u_back_invalidate``
      - body words, 3 x 60
      - as above
      - 1 in 3
+     - 33.3%
    * - ``u_pending``
      - entry fields, 15 x 71 (``wait_on``, ``line``, ``op``, ``tag``,
        ``ifid``, ``reason``, ``held``, ``way``, ``protect``, ``code``)
@@ -1502,45 +1513,75 @@ table after this one.
        response (stage-4 registers of the pipeline and the registered
        ``mr_valid`` and ``mr_entry``, three to four gate levels)
      - under 5%
+     - 1.3%
    * - ``u_inflight``
      - lines, 32 x 34
      - the entry is offered to either port (registers ``host_offered``,
        ``host_ifid``, ``dev_offered``, ``dev_ifid``)
      - 2 in 32
+     - 6.2%
    * - ``g_queue[s].u_queue``
      - slots, 4 queues x 4 x 56
-     - the slot takes the host or device head's write (``slot_valid``
-       registers and the heads' slice bits through the head mux)
+     - the slot takes the host or device head's write: the heads' slice
+       bits through the input buffers' head mux and the in-flight decision,
+       about nine gate levels, and the ``slot_valid`` registers
      - 25% for the two end slots, little for the middle ones
+     - 10.7%
    * - ``u_host_input``
      - buffer slots, 8 x 53
      - the slot under the write pointer while the buffer is not full
        (registers)
      - 1 in 8
+     - 12.5%
    * - ``u_dev_input``
      - buffer slots, 2 x 51
      - as above
      - 1 in 2
+     - 50.0%
    * - ``g_landing[s].u_host``, ``g_landing[s].u_dev``,
        ``u_meta.g_channel[s].u_landing``
      - landing slots, 2 x 35, 2 x 27, 2 x 39 a slice
      - the slot under the write pointer while ready is high (registers)
      - 1 in 2
+     - 48.8%, 33.4%, 49.8%
    * - ``u_meta``
      - recorded sequence numbers, 4 slices x 75
      - a refetch of that slice is issued (refetch head register and the
        8-bit compare with the spill count)
      - under 5%
+     - 9.6%
    * - ``u_core_regs``
-     - ``corr_count``, ``uncorr_count``, ``bi_count`` (16 each),
-       ``read_held`` (22)
-     - reset, a clearing write or a count to add (registered pulse sums
-       and ``bi_sent``); for ``read_held`` an access
+     - ``corr_count``, ``uncorr_count``, ``bi_count`` (16 each), under a
+       gate each
+     - reset, a register access in progress (``req_seen`` and ``xack``), or
+       a count to add (registered pulse sums and ``bi_sent``)
      - under 1%
+     - 0.35%, 0.35%, 0.80%
+   * - ``u_core_regs``
+     - ``read_held`` (22)
+     - a register access in progress
+     - under 1%
+     - 0.01%
+   * - ``u_core_regs``
+     - configuration: the injection fields and the poison clear's set
+       number (25)
+     - reset or a register access in progress
+     - under 1%
+     - 0.35%
+   * - ``u_bist``
+     - the March C- sequencer (20)
+     - reset, the start, a run, and the cycle after the done pulse
+     - under 1%
+     - 0.34%
 
-The two error counters reload their own value in every cycle in release
-1.2. Their RTL now loads only on a nonzero sum, which gives the same value,
-so that the counter has a load condition to gate.
+The enables of ``u_core_regs`` open for any access in progress, not for a
+decoded write. The address and write flag of an access are ``pclk`` flops,
+and their paths into the ``clk`` half are bounded as a crossing, so an
+enable built from them would carry that exception. The two error counters
+reload their own value in every cycle in release 1.2. Their RTL now loads
+only on a nonzero sum, which gives the same value, so that the counter has a
+load condition to gate. The injection fields lose their shared process with
+``inj_arm``, which clears itself and stays free.
 
 Groups left free
 ^^^^^^^^^^^^^^^^
@@ -1554,22 +1595,17 @@ Groups left free
    * - slice queue heads, ``u_pending`` send and candidate registers, lookup
        queue output flops, single-slot landing buffers
      - they load whenever their queue is empty, which is most cycles
-   * - ``u_pipe`` stage registers (1,050 flops)
-     - they load in every cycle and have no load condition. Gating them on
-       the stage valid bits would change what they hold while a stage is
-       empty
-   * - tag and PLRU read capture flops
-     - they load in every cycle by design, so that no logic sits on the read
-       path
-   * - ``u_pending`` entry control (7 flops an entry), pointers and counts
+   * - ``u_pipe`` stage registers (1,050 flops), the write-back buffer
+       (``u_writeback``, 298 data flops), the tag and PLRU read capture
+       flops, the BIST broadcast and compare registers in each memory
+       wrapper, in ``g_link[s]`` and in the fail capture
+     - they load in every cycle and have no load condition of their own
+   * - ``u_pending`` entry control (7 flops an entry), pointers, counts,
+       ``inj_arm`` and the lookup queues' age bits
      - under 8 flops a group
-   * - BIST test registers in the memory wrappers (13, 4 and 1 flops a macro)
-       and the BIST controller (20 flops)
-     - the test registers load the broadcast in every cycle, and an enable
-       would need the test enable and two cycles of drain. Together they
-       draw about 0.09 mW a slice and 0.02 mW at the top, under 1%
    * - APB registers (61 flops on ``pclk``)
-     - they draw 0.008 mW in all at 100 MHz
+     - they draw 0.008 mW in all, because ``pclk`` runs at a ninth of the
+       core clock, so the gates would cost about what they save
    * - port input flops (``port_data`` of both request ports, the metadata
        response)
      - they load every cycle from the port
@@ -1577,14 +1613,13 @@ Groups left free
 Estimate
 ^^^^^^^^
 
-A gated register saves about 1.4 uW in each cycle in which its gate is
-closed: 1.1 uW of its own and 0.45 uW of clock network (2.54 mW over the
-slice's 5,200 clock sinks). A gate costs about 1.5 uW, since it sees every
-edge. In the slice, 2,736 flops are gated under 53 gates, and about 2,410 of
-them are closed in the average cycle, which saves about 3.3 mW of 9.32 mW
-(35%). At the top, 3,688 flops are gated under 90 gates and about 2,985 are
-closed, which saves about 4.0 mW of 12.41 mW (33%). These are estimates, and
-the sign-off power run decides.
+A gated register saves about 1.5 uW in each cycle in which its gate is
+closed, and a gate costs about 1.5 uW. With the measured shares, about 2,450
+of the slice's 2,736 gated flops are closed in the average cycle under 53
+gates, which saves about 3.6 mW of 9.32 mW (39%). At the top about 3,070 of
+3,733 gated flops are closed under 92 gates, which saves about 4.5 mW of
+12.41 mW (36%). The top's total also falls by four times the slice's saving.
+These are estimates, and the sign-off power run decides.
 
 Timing of the gates
 ^^^^^^^^^^^^^^^^^^^
@@ -1592,23 +1627,45 @@ Timing of the gates
 The kit's gate (``ICGx1_ASAP7_75t_R``) latches its enable while the clock is
 low. Its enable must therefore settle before the rising edge at the gate's
 clock pin, which comes ahead of the registers' edge by the insertion delay of
-the branch below the gate. Each enable above is a register or a few gates
-after registers for that reason. The timer infers the clock-gating setup and
-hold checks from the cell's Liberty and times them in every mode at SS and
-FF. No enable path has an exception.
+the branch below the gate. Each enable above comes from registers of its own
+clock domain for that reason. The longest is the lookup queue's, about nine
+gate levels, and the flow reports its gating slack with the rest. The timer
+infers the clock-gating setup and hold checks from the cell's Liberty and
+times them in every mode at SS and FF. No enable path has an exception of its
+own. In ``shift`` the raw reset reaches the reset terms of the ``u_core_regs``
+and ``u_bist`` enables through the test bypass, and so carries the reset
+port's exception of that mode, whose reason is in the constraints. The gate is
+open in shift through its test enable whatever the enable does.
 
-In ``shift`` the sign-off constraints hold ``scan_en`` at 1, and the timer
-then passes no rising edge through a gate. The flow's own shift analysis and
-the flat timing therefore leave ``scan_en`` free in ``shift``, so that the
-registers behind the gates are still timed.
+In ``shift`` the sign-off constraints hold ``scan_en`` at 1, so each gate's
+test enable is a constant 1. The timer of the layout tool and that of the
+sign-off both pass the clock through a gate so held: the sign-off timing of
+the gated slice in ``shift`` (S36) reaches all 5,182 clock pins and times the
+hold of ``lk_tag[8]`` into the gated word ``u_input.body[5]``. The
+open-source timer passes no edge there, and none of our analyses runs on it.
+The flow's clock report (``make LEVEL-clocks``) runs in ``shift`` as well as
+``func`` and stops on any register that no clock reaches.
+
+Registers on port paths
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Some gated registers take port data straight: the body words of the
+slice's ``u_input`` take the ``lk_`` pins, and the top's landing slots take
+the slice outputs. Port budgets count from the mean clock arrival at the
+registers, and the sign-off clock check holds the arrival of registers on
+port paths near that mean. The tree builder balances the gated branches
+with the free ones, and the flow's clock report (``make LEVEL-clocks``)
+gives the insertion of gated and free registers apart at each level.
 
 Reset, memory test and scan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Reset. Of the gated groups only the three counters of ``u_core_regs``
-  take a reset, and their enable holds ``!rst_n``, so they see the clock
-  while the reset is asserted. The other groups have no reset.
-- Memory test. No gated group holds memory-test state. The enables work in
+- Reset. Of the gated groups the three counters and the configuration
+  fields of ``u_core_regs`` and the BIST sequencer take a reset, and their
+  enables hold ``!rst_n``, so they see the clock while the reset is
+  asserted. The other groups have no reset.
+- Memory test. No gated group but the sequencer holds memory-test state,
+  and the sequencer's gate is open for the whole run. The enables work in
   ``bist`` as in ``func``, and the pointer clears after the test act on free
   registers.
 - Scan. Each gate's test enable is ``scan_en``, so every gate is open in
@@ -1622,6 +1679,12 @@ The placer puts each gate by its registers, since the gated net pulls it
 there. The tree builder then builds one tree from the root to the free
 registers and the gates, and one below each gate to its registers. We report
 skew and insertion delay of gated and free registers apart at each level.
+
+The RTL wrapper is a latch open while the clock is low and an AND, which the
+simulators run. Synthesis and the flow's equivalence check read the same
+module as the kit's cell (``flow/cells/clock_gate.sv``), so every gate of the
+netlist is one ``ICGx1_ASAP7_75t_R`` named ``u_cell`` under the wrapper's
+instance. Synthesis infers no gate of its own.
 
 Hold margin
 ~~~~~~~~~~~
@@ -1700,8 +1763,8 @@ the block's ECO flow for the next one.
   nothing are removed. Each new cell starts at the mean position of the cells
   it connects to, and the legalizer takes the nearest free sites while every
   released cell is locked, so no released cell moves.
-- A new register joins the clock leaf net of the nearest released register on
-  its clock, and that register's scan enable net. The new registers go into
+- A new register joins the clock leaf net of the nearest released free
+  register on its clock (one that no clock gate drives), and that register's scan enable net. The new registers go into
   the top chain that holds ``u_apb_regs.xaddr[2]``, between two neighbours of
   their own clock, so the chain needs no new lockup latch. That chain grows
   from 468 to 485 flops, within 500 and within 10% of the others.
