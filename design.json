@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/mem/queue_ram.sv",
     "rtl/mem/tag_ram.sv",
     "rtl/mem/plru_ram.sv",

@@ -1,6 +1,7 @@
 {
   "top": "snoop_slice",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/mem/tag_ram.sv",
     "rtl/mem/plru_ram.sv",
     "rtl/slice/slice_ecc_enc.sv",
@@ -33,6 +34,7 @@
     "files": [
       "rtl/common/reset_sync.sv",
       "rtl/common/sync_2ff.sv",
+      "rtl/common/clock_gate.sv",
       "rtl/mem/queue_ram.sv",
       "rtl/bist/bist_ctrl.sv",
       "rtl/regs/apb_regs.sv",

@@ -46,11 +46,11 @@ reason = "the layout flow replaces the flops and stitches the top's twelve chain
 
 # RTL READ
 # Under the release bars the RTL is also read in an optimised form, which
-# turns this unreset array into memory words that no netlist register is
+# turns these unreset arrays into memory words that no netlist register is
 # named after. The whole run's read matches all 300 bits by name.
 [[retimed]]
-registers = ["u_meta.open_seq*"]
-reason = "the optimised RTL read renames the unreset open_seq array as memory words, so its bits find no partner by name"
+registers = ["u_meta.g_seq*"]
+reason = "the optimised RTL read renames the unreset seq_q arrays of the recorded sequence numbers as memory words, so their bits find no partner by name"
 
 # STRUCTURE
 [[allow]]

@@ -2,6 +2,7 @@
 module bist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       start,
   output logic       busy,
   output logic       done_pulse,
@@ -44,7 +45,21 @@ module bist_ctrl (
   assign next_down    = (next_element == 3'd3) || (next_element == 3'd4);
 
   // SEQUENCER
-  always_ff @(posedge clk) begin
+  // Between tests the sequencer holds, so its clock gate opens only for a
+  // reset, a start, a run and the cycle after the done pulse, which clears it.
+  logic load;
+  logic sequencer_clk;
+
+  assign load = !rst_n || start || running || done_pulse;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       running    <= 1'b0;
       element    <= 3'd0;

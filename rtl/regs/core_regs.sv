@@ -3,6 +3,7 @@ module core_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        xrst_n,
+  input  logic        test_enable,
   input  logic        xreq,
   input  logic [3:0]  xaddr,
   input  logic        xwrite,
@@ -164,26 +165,54 @@ module core_regs (
   assign uncorr_sum = {1'b0, uncorr_count} + {14'd0, uncorr_new};
 
   // A write clears the count but keeps the pulses summed in the cycle before.
-  always_ff @(posedge clk) begin
+  // A count loads only on a reset, a write or a nonzero sum, and its clock
+  // gate opens for those. The gates open for any pending access rather than
+  // a decoded write, since the address and write flag are pclk flops and
+  // their paths are bounded as a crossing.
+  logic pending_access;
+  logic corr_load;
+  logic uncorr_load;
+  logic corr_clk;
+  logic uncorr_clk;
+
+  assign pending_access = req_seen && !xack;
+  assign corr_load      = !rst_n || pending_access || (corr_new != 3'd0);
+  assign uncorr_load    = !rst_n || pending_access || (uncorr_new != 3'd0);
+
+  clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (corr_load),
+    .test_enable (test_enable),
+    .gated_clk   (corr_clk)
+  );
+
+  clock_gate u_uncorr_gate (
+    .clk         (clk),
+    .enable      (uncorr_load),
+    .test_enable (test_enable),
+    .gated_clk   (uncorr_clk)
+  );
+
+  always_ff @(posedge corr_clk) begin
     if (!rst_n) begin
       corr_count <= 16'd0;
     end else if (write && (xaddr == ADDR_ECC_CORR)) begin
       corr_count <= {13'd0, corr_new};
     end else if (corr_sum[16]) begin
       corr_count <= 16'hffff;
-    end else begin
+    end else if (corr_new != 3'd0) begin
       corr_count <= corr_sum[15:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge uncorr_clk) begin
     if (!rst_n) begin
       uncorr_count <= 16'd0;
     end else if (write && (xaddr == ADDR_ECC_UNCORR)) begin
       uncorr_count <= {13'd0, uncorr_new};
     end else if (uncorr_sum[16]) begin
       uncorr_count <= 16'hffff;
-    end else begin
+    end else if (uncorr_new != 3'd0) begin
       uncorr_count <= uncorr_sum[15:0];
     end
   end
@@ -192,8 +221,19 @@ module core_regs (
   // bi_sent marks a transfer of the cycle before, so a write keeps the
   // transfers of its own cycle and the one before, as the error counters do.
   logic [15:0] bi_count;
+  logic        bi_load;
+  logic        bi_clk;
 
-  always_ff @(posedge clk) begin
+  assign bi_load = !rst_n || pending_access || bi_sent;
+
+  clock_gate u_bi_gate (
+    .clk         (clk),
+    .enable      (bi_load),
+    .test_enable (test_enable),
+    .gated_clk   (bi_clk)
+  );
+
+  always_ff @(posedge bi_clk) begin
     if (!rst_n) begin
       bi_count <= 16'd0;
     end else if (write && (xaddr == ADDR_BI_COUNT)) begin
@@ -211,21 +251,41 @@ module core_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inj_arm    <= 4'd0;
+      inj_arm <= 4'd0;
+    end else if (inject_write) begin
+      inj_arm <= xwdata[0] ? (4'd1 << xwdata[3:2]) : 4'd0;
+    end else begin
+      inj_arm <= inj_arm & ~inj_done;
+    end
+  end
+
+  // The injection fields and the poison clear's set number load only on a
+  // reset or a write, under one gate.
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = !rst_n || pending_access;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
       inj_double <= 1'b0;
       inj_slice  <= 2'd0;
       inj_macro  <= 2'd0;
       inj_bit_a  <= 6'd0;
       inj_bit_b  <= 6'd0;
     end else if (inject_write) begin
-      inj_arm    <= xwdata[0] ? (4'd1 << xwdata[3:2]) : 4'd0;
       inj_double <= xwdata[1];
       inj_slice  <= xwdata[3:2];
       inj_macro  <= xwdata[5:4];
       inj_bit_a  <= xwdata[11:6];
       inj_bit_b  <= xwdata[17:12];
-    end else begin
-      inj_arm    <= inj_arm & ~inj_done;
     end
   end
 
@@ -240,7 +300,7 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (write && (xaddr == ADDR_POISON_CLEAR)) begin
       pc_set <= xwdata[7:0];
     end
@@ -278,7 +338,16 @@ module core_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pending_access),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access) begin
       read_held <= read_value;
     end

@@ -4,6 +4,7 @@ module slice_pending #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // LINE QUERY
   input  logic [31:0]      query_line,
@@ -319,29 +320,65 @@ module slice_pending #(
   end
 
   // ENTRY FIELDS
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  // An entry's clock gate opens for its allocation, a pass that writes it
+  // and any metadata response that names it. The response's state check is
+  // left out of the enable to keep it shallow.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fields
+    logic        load;
+    logic        fields_clk;
+    logic [4:0]  wait_on_q;
+    logic [31:0] line_q;
+    logic [2:0]  op_q;
+    logic [15:0] tag_q;
+    logic [4:0]  ifid_q;
+    logic [1:0]  reason_q;
+    logic [1:0]  held_q;
+    logic [2:0]  way_q;
+    logic        protect_q;
+    logic [1:0]  code_q;
+
+    assign load = alloc_select[i] || pass_select[i] || (mr_valid && mr_select[i]);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
       if (alloc_select[i]) begin
-        wait_on[i] <= write_wait;
-        line[i]    <= write_line;
-        op[i]      <= write_op;
-        tag[i]     <= write_tag;
-        ifid[i]    <= write_ifid;
+        wait_on_q <= write_wait;
+        line_q    <= write_line;
+        op_q      <= write_op;
+        tag_q     <= write_tag;
+        ifid_q    <= write_ifid;
       end
       if (alloc_select[i] || pass_select[i]) begin
-        reason[i]  <= write_reason;
-        held[i]    <= write_held;
-        way[i]     <= write_way;
-        protect[i] <= write_protect;
-        code[i]    <= write_code;
+        reason_q  <= write_reason;
+        held_q    <= write_held;
+        way_q     <= write_way;
+        protect_q <= write_protect;
+        code_q    <= write_code;
       end else if (mr_ok && mr_select[i]) begin
-        reason[i]  <= 2'd2;
-        held[i]    <= (mr_state == 2'd1) ? 2'd1 : 2'd2;
-        way[i]     <= 3'd0;
-        protect[i] <= 1'b0;
-        code[i]    <= (mr_state == 2'd0) ? 2'd0 : 2'd2;
+        reason_q  <= 2'd2;
+        held_q    <= (mr_state == 2'd1) ? 2'd1 : 2'd2;
+        way_q     <= 3'd0;
+        protect_q <= 1'b0;
+        code_q    <= (mr_state == 2'd0) ? 2'd0 : 2'd2;
       end
     end
+
+    assign wait_on[i] = wait_on_q;
+    assign line[i]    = line_q;
+    assign op[i]      = op_q;
+    assign tag[i]     = tag_q;
+    assign ifid[i]    = ifid_q;
+    assign reason[i]  = reason_q;
+    assign held[i]    = held_q;
+    assign way[i]     = way_q;
+    assign protect[i] = protect_q;
+    assign code[i]    = code_q;
   end
 
   // FREE ENTRY CHOICE

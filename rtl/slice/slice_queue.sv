@@ -6,6 +6,7 @@ module slice_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -64,13 +65,29 @@ module slice_queue #(
 
   // BODY
   // The free word at the write pointer is loaded every cycle and only the
-  // pointer move depends on the push.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BODY; i++) begin
-      if (!body_full && (write_ptr == PW'(i))) begin
-        body[i] <= push_data;
+  // pointer move depends on the push. Each word's clock gate opens for that
+  // load alone.
+  for (genvar i = 0; i < BODY; i++) begin : g_word
+    logic             load;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    assign load = !body_full && (write_ptr == PW'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (load) begin
+        word <= push_data;
       end
     end
+
+    assign body[i] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module slice_retry #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   input  logic          push,
   input  logic [55:0]   push_data,
   input  logic          pop,
@@ -23,14 +24,15 @@ module slice_retry #(
     .WIDTH (56),
     .DEPTH (DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (push),
-    .push_data  (push_data),
-    .pop        (pop),
-    .head_valid (stored_valid),
-    .head_data  (head_data),
-    .count      (count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (push),
+    .push_data   (push_data),
+    .pop         (pop),
+    .head_valid  (stored_valid),
+    .head_data   (head_data),
+    .count       (count)
   );
 
   // WAKING

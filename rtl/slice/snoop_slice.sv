@@ -175,14 +175,15 @@ module snoop_slice #(
     .WIDTH (56),
     .DEPTH (8)
   ) u_input (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (lk_valid),
-    .push_data  ({lk_op, lk_line, lk_tag, lk_ifid}),
-    .pop        (iq_pop),
-    .head_valid (iq_valid),
-    .head_data  (iq_data),
-    .count      (iq_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (lk_valid),
+    .push_data   ({lk_op, lk_line, lk_tag, lk_ifid}),
+    .pop         (iq_pop),
+    .head_valid  (iq_valid),
+    .head_data   (iq_data),
+    .count       (iq_count)
   );
 
   always_ff @(posedge clk) begin
@@ -205,15 +206,16 @@ module snoop_slice #(
   slice_retry #(
     .DEPTH (RETRY_DEPTH)
   ) u_retry (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (retry_push),
-    .push_data  (retry_data),
-    .pop        (retry_pop),
-    .wake       (wake),
-    .head_valid (retry_valid),
-    .head_data  (retry_head),
-    .count      (retry_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (retry_push),
+    .push_data   (retry_data),
+    .pop         (retry_pop),
+    .wake        (wake),
+    .head_valid  (retry_valid),
+    .head_data   (retry_head),
+    .count       (retry_count)
   );
 
   // PENDING TABLE
@@ -269,6 +271,7 @@ module snoop_slice #(
   ) u_pending (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (scan_en),
     .query_line      (query_line),
     .query_match     (query_match),
     .query_protect   (query_protect),
@@ -633,14 +636,15 @@ module snoop_slice #(
     .WIDTH (35),
     .DEPTH (HR_DEPTH)
   ) u_host_result (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (hr_push),
-    .push_data  (hr_data),
-    .pop        (hr_pop),
-    .head_valid (hr_valid),
-    .head_data  (hr_head),
-    .count      (hr_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (hr_push),
+    .push_data   (hr_data),
+    .pop         (hr_pop),
+    .head_valid  (hr_valid),
+    .head_data   (hr_head),
+    .count       (hr_count)
   );
 
   assign {hr_code, hr_tag, hr_prior, hr_hit, hr_corrected, hr_set, hr_ifid} = hr_head;
@@ -649,14 +653,15 @@ module snoop_slice #(
     .WIDTH (27),
     .DEPTH (DR_DEPTH)
   ) u_device_result (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (dr_push || dr_take),
-    .push_data  (dr_push ? dr_data : {dr_ready_code, dr_ready_tag, dr_ready_ifid, 1'b1, dr_ready_entry}),
-    .pop        (dr_pop),
-    .head_valid (dr_valid),
-    .head_data  (dr_head),
-    .count      (dr_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (dr_push || dr_take),
+    .push_data   (dr_push ? dr_data : {dr_ready_code, dr_ready_tag, dr_ready_ifid, 1'b1, dr_ready_entry}),
+    .pop         (dr_pop),
+    .head_valid  (dr_valid),
+    .head_data   (dr_head),
+    .count       (dr_count)
   );
 
   assign {dr_code, dr_tag, dr_ifid, dr_pend, dr_entry} = dr_head;
@@ -665,14 +670,15 @@ module snoop_slice #(
     .WIDTH (60),
     .DEPTH (BI_DEPTH)
   ) u_back_invalidate (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (bi_take),
-    .push_data  ({bi_ready_reason, bi_ready_held, bi_ready_entry, bi_ready_way, bi_ready_op, bi_ready_tag, bi_ready_line}),
-    .pop        (bi_pop),
-    .head_valid (bi_valid),
-    .head_data  (bi_head),
-    .count      (bi_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (bi_take),
+    .push_data   ({bi_ready_reason, bi_ready_held, bi_ready_entry, bi_ready_way, bi_ready_op, bi_ready_tag, bi_ready_line}),
+    .pop         (bi_pop),
+    .head_valid  (bi_valid),
+    .head_data   (bi_head),
+    .count       (bi_count)
   );
 
   assign {bi_reason, bi_held, bi_entry, bi_way, bi_dev_op, bi_dev_tag, bi_line} = bi_head;
@@ -681,14 +687,15 @@ module snoop_slice #(
     .WIDTH (39),
     .DEPTH (MQ_DEPTH)
   ) u_metadata (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (mq_push),
-    .push_data  (mq_data),
-    .pop        (mq_pop),
-    .head_valid (mq_valid),
-    .head_data  (mq_head),
-    .count      (mq_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .push        (mq_push),
+    .push_data   (mq_data),
+    .pop         (mq_pop),
+    .head_valid  (mq_valid),
+    .head_data   (mq_head),
+    .count       (mq_count)
   );
 
   assign {mq_op, mq_entry, mq_line} = mq_head;

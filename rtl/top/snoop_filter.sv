@@ -145,6 +145,7 @@ module snoop_filter (
   core_regs u_core_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .xrst_n            (core_apb_rst_n),
     .xreq              (cross_req),
     .xaddr             (cross_addr),
@@ -186,19 +187,20 @@ module snoop_filter (
   logic       bist_clear;
 
   bist_ctrl u_bist (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .start      (bist_start),
-    .busy       (bist_busy),
-    .done_pulse (bist_done),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_bit   (bist_bit),
-    .bist_cmp   (bist_cmp),
-    .bist_exp   (bist_exp),
-    .bist_clear (bist_clear)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .start       (bist_start),
+    .busy        (bist_busy),
+    .done_pulse  (bist_done),
+    .bist_en     (bist_en),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_bit    (bist_bit),
+    .bist_cmp    (bist_cmp),
+    .bist_exp    (bist_exp),
+    .bist_clear  (bist_clear)
   );
 
   // RUN CONTROL
@@ -236,6 +238,7 @@ module snoop_filter (
   top_host_input u_host_input (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .host_req_valid  (host_req_valid),
     .host_req_data   (host_req_data),
     .host_req_credit (host_req_credit),
@@ -289,6 +292,7 @@ module snoop_filter (
   top_dev_input u_dev_input (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .dev_req_valid (dev_req_valid),
     .dev_req_data  (dev_req_data),
     .dev_req_ready (dev_req_ready),
@@ -331,6 +335,7 @@ module snoop_filter (
   top_inflight u_inflight (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .run              (run),
     .host_valid       (host_valid),
     .host_error       (host_error),
@@ -370,6 +375,7 @@ module snoop_filter (
     top_lookup_queue u_queue (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .test_enable (scan_en),
       .host_target (host_target[s]),
       .host_go     (host_go),
       .host_entry  (host_entry),
@@ -420,30 +426,32 @@ module snoop_filter (
       .W     (35),
       .DEPTH (2)
     ) u_host (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .clear     (bist_done),
-      .in_valid  (hr_valid[s]),
-      .in_data   (hr_word[35*s +: 35]),
-      .in_ready  (hr_ready[s]),
-      .out_valid (host_land_valid[s]),
-      .out_data  (host_land[35*s +: 35]),
-      .out_pop   (host_pop[s])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .clear       (bist_done),
+      .in_valid    (hr_valid[s]),
+      .in_data     (hr_word[35*s +: 35]),
+      .in_ready    (hr_ready[s]),
+      .out_valid   (host_land_valid[s]),
+      .out_data    (host_land[35*s +: 35]),
+      .out_pop     (host_pop[s])
     );
 
     top_rx_fifo #(
       .W     (27),
       .DEPTH (2)
     ) u_dev (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .clear     (bist_done),
-      .in_valid  (dr_valid[s]),
-      .in_data   (dr_word[27*s +: 27]),
-      .in_ready  (dr_ready[s]),
-      .out_valid (dev_land_valid[s]),
-      .out_data  (dev_land[27*s +: 27]),
-      .out_pop   (dev_pop[s])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .clear       (bist_done),
+      .in_valid    (dr_valid[s]),
+      .in_data     (dr_word[27*s +: 27]),
+      .in_ready    (dr_ready[s]),
+      .out_valid   (dev_land_valid[s]),
+      .out_data    (dev_land[27*s +: 27]),
+      .out_pop     (dev_pop[s])
     );
 
     // Back-invalidates are rare, so one slot at half rate is enough.
@@ -451,15 +459,16 @@ module snoop_filter (
       .W     (60),
       .DEPTH (1)
     ) u_bi (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .clear     (bist_done),
-      .in_valid  (bi_valid[s]),
-      .in_data   (bi_word[60*s +: 60]),
-      .in_ready  (bi_ready[s]),
-      .out_valid (bi_land_valid[s]),
-      .out_data  (bi_land[60*s +: 60]),
-      .out_pop   (bi_pop[s])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .clear       (bist_done),
+      .in_valid    (bi_valid[s]),
+      .in_data     (bi_word[60*s +: 60]),
+      .in_ready    (bi_ready[s]),
+      .out_valid   (bi_land_valid[s]),
+      .out_data    (bi_land[60*s +: 60]),
+      .out_pop     (bi_pop[s])
     );
   end
 
@@ -473,30 +482,32 @@ module snoop_filter (
     .W     (26),
     .DEPTH (1)
   ) u_host_fault (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .clear     (bist_done),
-    .in_valid  (host_error_go),
-    .in_data   ({host_tag, host_line[9:0]}),
-    .in_ready  (host_error_space),
-    .out_valid (host_fault_valid),
-    .out_data  (host_fault),
-    .out_pop   (host_pop[4])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .clear       (bist_done),
+    .in_valid    (host_error_go),
+    .in_data     ({host_tag, host_line[9:0]}),
+    .in_ready    (host_error_space),
+    .out_valid   (host_fault_valid),
+    .out_data    (host_fault),
+    .out_pop     (host_pop[4])
   );
 
   top_rx_fifo #(
     .W     (14),
     .DEPTH (1)
   ) u_dev_fault (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .clear     (bist_done),
-    .in_valid  (dev_error_go),
-    .in_data   (dev_tag),
-    .in_ready  (dev_error_space),
-    .out_valid (dev_fault_valid),
-    .out_data  (dev_fault),
-    .out_pop   (dev_pop[4])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .clear       (bist_done),
+    .in_valid    (dev_error_go),
+    .in_data     (dev_tag),
+    .in_ready    (dev_error_space),
+    .out_valid   (dev_fault_valid),
+    .out_data    (dev_fault),
+    .out_pop     (dev_pop[4])
   );
 
   // HOST RESPONSE MERGE
@@ -653,6 +664,7 @@ module snoop_filter (
   ) u_meta (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .clear          (bist_done),
     .mq_valid       (mq_valid),
     .mq_ready       (mq_ready),

@@ -2,6 +2,7 @@
 module top_dev_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // PORT
   input  logic        dev_req_valid,
@@ -98,10 +99,29 @@ module top_dev_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (count != 2'(DEPTH)) begin
-      slot[write_ptr] <= port_entry;
+  // The slot under the write pointer is loaded while the buffer has room,
+  // and its clock gate opens for that load alone.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic          load;
+    logic          slot_clk;
+    logic [EW-1:0] entry_q;
+
+    assign load = (count != 2'(DEPTH)) && (write_ptr == 1'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
+        entry_q <= port_entry;
+      end
     end
+
+    assign slot[i] = entry_q;
   end
 
   // HEAD

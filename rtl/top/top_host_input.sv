@@ -2,6 +2,7 @@
 module top_host_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // PORT
   input  logic        host_req_valid,
@@ -101,10 +102,29 @@ module top_host_input (
   end
 
   // The slot under the write pointer is free unless the buffer is full.
-  always_ff @(posedge clk) begin
-    if (!full) begin
-      slot[write_ptr] <= port_entry;
+  // The slot under the write pointer is loaded while the buffer has room,
+  // and its clock gate opens for that load alone.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic          load;
+    logic          slot_clk;
+    logic [EW-1:0] entry_q;
+
+    assign load = !full && (write_ptr == 3'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
+        entry_q <= port_entry;
+      end
     end
+
+    assign slot[i] = entry_q;
   end
 
   // HEAD

@@ -2,6 +2,7 @@
 module top_inflight (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        run,            // lookups may start this cycle
 
   // HOST HEAD
@@ -116,15 +117,31 @@ module top_inflight (
 
   // LINE WRITE
   // The offered entries are free, so their lines are written whether or
-  // not the heads allocate; only the valid bits wait for the decision.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
+  // not the heads allocate; only the valid bits wait for the decision. An
+  // entry's clock gate opens while it is offered.
+  for (genvar i = 0; i < N; i++) begin : g_line
+    logic        load;
+    logic        line_clk;
+    logic [33:0] line_q;
+
+    assign load = host_offer[i] || dev_offer[i];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
       if (host_offer[i]) begin
-        line[i] <= host_line;
+        line_q <= host_line;
       end else if (dev_offer[i]) begin
-        line[i] <= dev_line;
+        line_q <= dev_line;
       end
     end
+
+    assign line[i] = line_q;
   end
 
   // FREES

@@ -2,6 +2,7 @@
 module top_lookup_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // HEADS, TARGET BITS FROM THE ROUTER
   input  logic        host_target,
@@ -149,15 +150,31 @@ module top_lookup_queue (
   end
 
   // The target slots are free, so data and age are written on the target
-  // alone and the valid bit follows the decision.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
+  // alone and the valid bit follows the decision. A slot's clock gate opens
+  // for those writes.
+  for (genvar i = 0; i < N; i++) begin : g_slot
+    logic        load;
+    logic        slot_clk;
+    logic [55:0] entry_q;
+
+    assign load = write_host[i] || write_dev[i];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (write_host[i]) begin
-        slot[i] <= host_entry;
+        entry_q <= host_entry;
       end else if (write_dev[i]) begin
-        slot[i] <= dev_entry;
+        entry_q <= dev_entry;
       end
     end
+
+    assign slot[i] = entry_q;
   end
 
   // AGE

@@ -4,6 +4,7 @@ module top_meta_ctrl #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         clear,          // memory test done: pointers back to zero
 
   // SLICE CHANNELS, PACKED BY SLICE
@@ -57,15 +58,16 @@ module top_meta_ctrl #(
       .W     (39),
       .DEPTH (2)
     ) u_landing (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .clear     (clear),
-      .in_valid  (mq_valid[s]),
-      .in_data   ({mq_op[2*s +: 2], mq_entry[5*s +: 5], mq_line[32*s +: 32]}),
-      .in_ready  (mq_ready[s]),
-      .out_valid (head_valid[s]),
-      .out_data  (head[s]),
-      .out_pop   (head_pop[s])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .clear       (clear),
+      .in_valid    (mq_valid[s]),
+      .in_data     ({mq_op[2*s +: 2], mq_entry[5*s +: 5], mq_line[32*s +: 32]}),
+      .in_ready    (mq_ready[s]),
+      .out_valid   (head_valid[s]),
+      .out_data    (head[s]),
+      .out_pop     (head_pop[s])
     );
 
     assign spill_request[s]   = head_valid[s] && (head[s][38:37] != OP_READ);
@@ -314,13 +316,32 @@ module top_meta_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+  // A slice's recorded numbers sit behind one clock gate, which opens when
+  // a refetch of that slice is issued.
+  for (genvar s = 0; s < 4; s++) begin : g_seq
+    logic       load;
+    logic       seq_clk;
+    logic [4:0] seq_q [PENDING_DEPTH];
+
+    assign load = issue_read && (issue_slice == 2'(s));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (seq_clk)
+    );
+
+    always_ff @(posedge seq_clk) begin
       for (int e = 0; e < PENDING_DEPTH; e++) begin
         if (issue_read && issue_slice == 2'(s) && issue_entry == 5'(e)) begin
-          open_seq[s][e] <= seq;
+          seq_q[e] <= seq;
         end
       end
+    end
+
+    for (genvar e = 0; e < PENDING_DEPTH; e++) begin : g_entry
+      assign open_seq[s][e] = seq_q[e];
     end
   end
 

@@ -5,6 +5,7 @@ module top_rx_fifo #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         clear,      // memory test done: pointers back to zero
   input  logic         in_valid,
   input  logic [W-1:0] in_data,
@@ -74,10 +75,29 @@ module top_rx_fifo #(
       end
     end
   end else begin : g_multi_write
-    always_ff @(posedge clk) begin
-      if (in_ready) begin
-        slot[write_ptr] <= in_data;
+    // Each slot's clock gate opens while ready is high and the write
+    // pointer is on it. A single slot loads in most cycles and is left free.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+      logic         load;
+      logic         slot_clk;
+      logic [W-1:0] word_q;
+
+      assign load = in_ready && (write_ptr == PW'(i));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (load) begin
+          word_q <= in_data;
+        end
       end
+
+      assign slot[i] = word_q;
     end
   end
 
