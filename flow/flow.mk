@@ -32,17 +32,20 @@ export KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asa
 export GDS_ALLOW_EMPTY := fake.*
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-# Small cells crowd the pins, and the kit's flow bars them too. Flops without a scan twin and clock gates
-# are left to the RTL; synthesis also keeps off scan flops and latches, which the scan step places itself.
-export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+# Small cells crowd the pins, and the kit's flow bars them too. Flops without a scan twin are left to the
+# RTL; synthesis also keeps off scan flops and latches, which the scan step places itself. The clock gate
+# wrapper's cell is the only clock gate in use, and the tree builder buffers below it.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ*
 export SYNTH_DONT_USE := $(DONT_USE) SDF* DLL* DHL*
 
 # RTL
 # Each level reads the files of its design description, in their order. RTL_ROOT may name an exported
 # commit to run in place of the working tree.
 RTL_ROOT ?= .
-design_files = $(addprefix $(RTL_ROOT)/,$(shell python3 -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_ROOT)/$(1)))
+# Synthesis and the equivalence check read the clock gate wrapper as the kit's cell, which the simulators'
+# latch and AND stand for.
+design_files = $(patsubst %/rtl/common/clock_gate.sv,flow/cells/clock_gate.sv,$(addprefix $(RTL_ROOT)/,$(shell \
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_ROOT)/$(1))))
 
 # LEVELS
 snoop_slice_RTL = $(call design_files,designs/snoop_slice.json)
@@ -103,7 +106,7 @@ endef
 # Every layout stage reads the kit script and the tools' own settings.
 layout_kit = flow/kit.tcl $(LAYOUT_SETTINGS)
 kit_settings = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPICAL) $(RC_TCL) $(RCX_RULES) $(FILL_CELLS) $(MAKE_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
-STAMPS := synth floorplan scan pdn spares gpl place cts grt route fill final gds timing final_timing routed_image assembly_image ir views image checks \
+STAMPS := synth floorplan scan pdn spares gpl place cts grt route fill final gds timing final_timing clocks routed_image assembly_image ir views image checks \
   equivalence
 CHECK_REPORTS = $(foreach check,layout flow func bist shift,build/%/reports/check_$(check).txt)
 .PRECIOUS: $(addprefix build/%/stamps/,$(STAMPS)) $(CHECK_REPORTS) build/%/1_synth.v build/%/2_1_floorplan.odb build/%/2_2_scan.odb \
@@ -276,6 +279,16 @@ build/%/views/slow.lib build/%/views/typical.lib build/%/views/fast.lib: build/%
 	@test -f $@
 
 # PICTURES
+# Insertion delay and spread of free and gated registers, and the worst paths' skew, on the routed level.
+# Shift holds the gates open by their test enable, and a register left without a clock there stops it.
+build/%/stamps/clocks: build/%/6_final.odb build/%/6_final.spef $(layout_kit) flow/clock_report.tcl \
+    $$(call level_sdcs,$$*) FORCE
+	@$(stamp)
+build/%/reports/clocks.txt: build/%/stamps/clocks
+	$(call run_stage,clocks_func,TIMING_CORNERS="slow fast" MODE=func $(LAYOUT) flow/clock_report.tcl)
+	$(call run_stage,clocks_shift,TIMING_CORNERS="slow fast" MODE=shift $(LAYOUT) flow/clock_report.tcl)
+	@grep -h "^CLOCKS" build/$*/logs/clocks_func.log build/$*/logs/clocks_shift.log > $@
+
 # The placement at a tenth of a micron a pixel, and the routed level small enough for the README.
 build/%/stamps/image: build/%/3_2_place.odb flow/image.tcl FORCE
 	@$(stamp)
@@ -349,6 +362,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/6_final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/6_final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-timing: build/$(level)/reports/timing.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-final_timing: build/$(level)/reports/final_timing.txt))
+$(foreach level,$(LEVELS),$(eval $(level)-clocks: build/$(level)/reports/clocks.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views/abstract.lef))
 $(foreach level,$(LEVELS),$(eval $(level)-image: build/$(level)/placed.png))
 $(foreach level,$(LEVELS),$(eval $(level)-routed_image: build/$(level)/routed.png))
@@ -356,11 +370,11 @@ $(foreach level,$(LEVELS),$(eval $(level)-assembly_image: build/$(level)/assembl
 $(foreach level,$(LEVELS),$(eval $(level)-ir: build/$(level)/reports/ir.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-checks: build/$(level)/reports/checks.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/reports/equivalence.txt))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) checks equivalence))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) checks equivalence clocks))
 
-# Both levels to GDS with their timing by mode, pictures and supply drop, the slice's views, and the
+# Both levels to GDS with their timing by mode, clock report, pictures and supply drop, the slice's views, and the
 # flat timing of the assembly.
-flow: $(foreach level,$(LEVELS),$(addprefix $(level)-,timing image gds final_timing routed_image ir)) \
+flow: $(foreach level,$(LEVELS),$(addprefix $(level)-,timing image gds final_timing clocks routed_image ir)) \
   snoop_slice-views snoop_filter-assembly_image flat
 
 # The slice from synthesis through global placement, its checks, and the proof of its netlist.
