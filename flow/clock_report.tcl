@@ -24,6 +24,9 @@ proc clock_source {pin} {
     if {[string match ICG* $master]} {
       return [get_full_name $cell]
     }
+    if {[string match TIE* $master]} {
+      return tied
+    }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       error "clock report: [get_full_name $pin] is clocked through $master"
     }
@@ -31,13 +34,18 @@ proc clock_source {pin} {
   }
 }
 
+# Spare flops have their clock tied until a change takes them.
 set gated {}
 set free {}
 set gates {}
+set tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(HARD_BLOCKS)} continue
   set source [clock_source $pin]
   if {$source eq ""} {
     error "clock report: [get_full_name $pin] has no clock net"
+  } elseif {$source eq "tied"} {
+    incr tied
   } elseif {$source eq "port"} {
     lappend free $pin
   } else {
@@ -45,23 +53,23 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     dict lappend gates $source [get_full_name $pin]
   }
 }
-puts "Registers: [llength $free] free, [llength $gated] behind [dict size $gates] gates"
+puts "Registers: [llength $free] free, [llength $gated] behind [dict size $gates] gates, $tied spares with a tied clock"
 
 # INSERTION AND SKEW
-# The rising edge's early and late arrival at each clock pin, with the derates of the constraints.
+# The rising edge's early and late arrival at each register's clock pin, with the derates of the
+# constraints, for each clock apart. The skew is the latest late arrival less the earliest early one.
+# Hardened blocks are left out, since the tree reaches their clock pins early by their own insertion.
 proc arrivals {pins corner} {
-  set early {}
-  set late {}
+  set times {}
   foreach pin $pins {
     tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp -line {^\((\S+) \^\) r (\S+):(\S+) f} $text -> clock rise_early rise_late]
         || ![string is double -strict $rise_early] || ![string is double -strict $rise_late]} {
       error "clock report: unparsed arrival at [get_full_name $pin]: $text"
     }
-    lappend early $rise_early
-    lappend late $rise_late
+    dict lappend times $clock [list $rise_early $rise_late]
   }
-  list $early $late
+  return $times
 }
 
 foreach corner $corners {
@@ -71,29 +79,14 @@ foreach corner $corners {
       puts [format "CLOCKS %s %s %s %s registers 0" $::env(DESIGN) $::env(MODE) $corner $side]
       continue
     }
-    lassign [arrivals $pins $corner] early late
-    set low [tcl::mathfunc::min {*}$early]
-    set high [tcl::mathfunc::max {*}$late]
-    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}]
-    puts [format "CLOCKS %s %s %s %s registers %d insertion %.1f to %.1f mean %.1f spread %.1f ps" \
-      $::env(DESIGN) $::env(MODE) $corner $side [llength $pins] $low $high $mean [expr {$high - $low}]]
-  }
-  # Launch against capture latency of the worst setup and hold paths, with the pessimism credit and
-  # without the uncertainty, which the skew report adds in.
-  foreach check {setup hold} {
-    tee -variable text -quiet [list report_clock_skew -$check -scenes $corner -digits 3]
-    set terms {}
-    foreach term [list "source latency" "target latency" "clock uncertainty" CRPR "$check skew"] {
-      if {![regexp "(?n)^ *(-?\[0-9.\]+) $term" $text -> value]} {
-        error "clock report: no $term in the $check skew at $corner: $text"
-      }
-      lappend terms $value
+    dict for {clock pairs} [arrivals $pins $corner] {
+      set early [lmap pair $pairs { lindex $pair 0 }]
+      set late [lmap pair $pairs { lindex $pair 1 }]
+      set low [tcl::mathfunc::min {*}$early]
+      set high [tcl::mathfunc::max {*}$late]
+      set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pairs])}]
+      puts [format "CLOCKS %s %s %s %s %s registers %d insertion %.1f to %.1f mean %.1f skew %.1f ps" \
+        $::env(DESIGN) $::env(MODE) $corner $clock $side [llength $pairs] $low $high $mean [expr {$high - $low}]]
     }
-    lassign $terms launch capture uncertainty credit total
-    if {abs($launch + $capture + $credit + $uncertainty - $total) > 0.01} {
-      error "clock report: the $check skew at $corner does not add up: $text"
-    }
-    puts [format "CLOCKS %s %s %s %s path skew %.1f ps" $::env(DESIGN) $::env(MODE) $corner $check \
-      [expr {$launch + $capture + $credit}]]
   }
 }

@@ -154,7 +154,7 @@ build/%/2_4_spares.odb: build/%/stamps/spares
 
 # GLOBAL PLACEMENT, PORTS AND SCAN CHAINS
 build/%/stamps/gpl: build/%/$$($$*_PLACE_START).odb $(layout_kit) flow/place_global.tcl flow/scan_stitch.tcl \
-    flow/$$*/pins.tcl $$(wildcard flow/$$*/pins_released.tsv) FORCE
+    flow/$$*/pins.tcl flow/released_pins.tcl $$(wildcard flow/$$*/pins_released.tsv) FORCE
 	@$(stamp)
 build/%/3_1_place_gp.odb: build/%/stamps/gpl
 	$(call run_stage,3_1_place_gp,PLACE_START=$($*_PLACE_START) $(LAYOUT) flow/place_global.tcl)

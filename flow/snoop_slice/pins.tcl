@@ -2,9 +2,9 @@
 set scan_edge bottom
 source flow/scan_stitch.tcl
 
-# OTHER PORTS
-# Every port sits on the south edge, which faces the top's logic band. At the default two tracks apart
-# the pins gathered at the two corners, and the top's wires into neighbouring slices overflowed the
-# horizontal layers at the channel mouths; four tracks spread them along the edge.
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude left:* -exclude right:* \
-  -min_distance 4 -min_distance_in_tracks
+# RELEASED PINS
+# Every port sits on the south edge, which faces the top's logic band. The placer spread them by their
+# loads, four tracks apart at least, so a new netlist moved them. Release 1.2's routed slice, the same
+# as 1.0's, gives the table.
+set pin_table flow/snoop_slice/pins_released.tsv
+source flow/released_pins.tcl
