@@ -80,6 +80,35 @@ foreach bterm [$block getBTerms] {
     [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]]
   $buffer setLocation $x $y
 }
+
+# CLOCK GATES
+# Each gate goes to the mean place of the registers that it clocks, so that its branch of the tree
+# stays short; the placer had left some of the slice's queue gates 50 um from their words. The
+# legalizer then finds the gate a site nearby.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "clock gate [$inst getName] clocks no placed register"
+  }
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getBBox] dx])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getBBox] dy])}]
+  incr moved
+}
+puts "Clock gates placed at their registers: $moved"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
