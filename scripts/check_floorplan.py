@@ -42,6 +42,7 @@ SPARE_KINDS = {  # kind in the cell name: master, cells in a group
 }
 SPARE_TIE = "TIELOx1_ASAP7_75t_R"
 SPARE_REACH_UM = 30.0  # every top register to the centre of some group, in a straight line
+GATE_REACH_UM = 30.0  # a clock gate to the mean origin of its registers, Manhattan
 
 FLOP = re.compile(r"(S?DFF|SDF)")
 SCAN_FLOP = re.compile(r"SDF")
@@ -49,6 +50,9 @@ LOCKUP = re.compile(r"DLL\w*")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"spare_")
 SPARE_NAME = re.compile(r"spare_g(\d\d)_(?:([a-z0-9]+)_\d+|tie)")
+CLOCK_GATE = re.compile(r"ICG")
+CLOCK_BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")
+CLOCKED = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")  # masters whose CLK pin ends a gated clock
 
 
 class Report:
@@ -225,6 +229,35 @@ def check_released_pins(report, design, table):
                           f"released on {released[name][0]} at {tuple(round(v, 3) for v in released[name][1:])}")
     report.item("pins/released", not faults, f"{len(faults)} of {len(released)} released signal pins moved, missing "
                 f"or new{first(faults)}")
+
+
+def check_released_macros(report, design, masters, table):
+    released = {}
+    for number, line in enumerate(open(table), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            raise Unreadable(f"{table}:{number}: {len(fields)} fields, not 5")
+        name, master, x, y, orient = fields
+        if name in released:
+            raise Unreadable(f"{table}:{number}: {name} is listed twice")
+        released[name] = (master, float(x), float(y), orient)
+    if not released:
+        raise Unreadable(f"{table} holds no macro")
+
+    blocks = {name: c for name, c in design.components.items() if masters[c.master].kind.startswith("BLOCK")}
+    faults = [f"{name} is missing" for name in sorted(released.keys() - blocks.keys())]
+    faults += [f"{name} ({blocks[name].master}) is new" for name in sorted(blocks.keys() - released.keys())]
+    for name in sorted(released.keys() & blocks.keys()):
+        component, (master, x, y, orient) = blocks[name], released[name]
+        if component.status not in ("PLACED", "FIXED"):
+            faults.append(f"{name} is {component.status}")
+        elif (component.master, component.orient) != (master, orient) or abs(component.x - x) > 0.0005 or abs(component.y - y) > 0.0005:
+            faults.append(f"{name} is {component.master} at ({component.x:.3f}, {component.y:.3f}) {component.orient}, "
+                          f"released as {master} at ({x:.3f}, {y:.3f}) {orient}")
+    report.item("macros/released", not faults, f"{len(faults)} of {len(released)} released macros and blocks moved, turned, "
+                f"missing or new{first(faults)}")
 
 
 def pin_side(master, orient):
@@ -420,6 +453,58 @@ def check_scan(report, level, design, masters):
     return chained
 
 
+# CLOCK GATES
+
+def clocked_registers(netlist, gate):
+    """Registers whose clock pin the gate's GCLK reaches through buffers and inverters."""
+    start = netlist.net_of.get((gate, "GCLK"))
+    if start is None:
+        return []
+    registers, seen, front = [], {start}, [start]
+    while front:
+        ahead = []
+        for net in front:
+            for owner, pin in netlist.loads.get(net, []):
+                master = netlist.master(owner)
+                if CLOCKED.match(master) and pin == "CLK":
+                    registers.append(owner)
+                elif CLOCK_BUFFER.match(master):
+                    out = netlist.net_of.get((owner, "Y"))
+                    if out is not None and out not in seen:
+                        seen.add(out)
+                        ahead.append(out)
+        front = ahead
+    return sorted(set(registers))
+
+
+def check_gates(report, design, masters):
+    netlist = Netlist(design, masters)
+    gates = sorted(name for name, c in design.components.items() if CLOCK_GATE.match(c.master))
+    if not gates:
+        report.item("gates/near", True, "no clock gate at this level (0 clock gates)")
+        return
+    faults, worst = [], (-1.0, "", 0)
+    for gate in gates:
+        registers = clocked_registers(netlist, gate)
+        unplaced = [name for name in [gate] + registers if design.components[name].status == "UNPLACED"]
+        if not registers:
+            faults.append(f"{gate} clocks no register")
+            continue
+        if unplaced:
+            faults.append(f"{unplaced[0]} is unplaced")
+            continue
+        x = sum(design.components[name].x for name in registers) / len(registers)
+        y = sum(design.components[name].y for name in registers) / len(registers)
+        distance = abs(design.components[gate].x - x) + abs(design.components[gate].y - y)
+        worst = max(worst, (distance, gate, len(registers)))
+        if distance > GATE_REACH_UM:
+            faults.append(f"{gate} {distance:.1f} um from its {len(registers)} registers")
+    distance, gate, count = worst
+    farthest = f", the farthest {gate} {distance:.1f} um from its {count} registers" if gate else ""
+    report.item("gates/near", not faults, f"{len(gates)} clock gates, {len(faults)} with no register or over "
+                f"{GATE_REACH_UM:.0f} um from theirs{farthest}{first(faults)}")
+
+
 # SPARE CELLS
 
 def spare_groups(design, planned):
@@ -599,12 +684,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the level's floorplan script")
     parser.add_argument("--placed", help="the top's placed DEF, whose spare cells a routed DEF must keep where they stand")
     parser.add_argument("--taken", nargs="+", default=[], help="spare cells that a change has wired into logic")
-    parser.add_argument("--pins", help="the table of the released top's signal pins, which this layout must keep")
+    parser.add_argument("--pins", help="the table of the released level's signal pins, which this layout must keep")
+    parser.add_argument("--macros", help="the table of the released level's macros and blocks, which this layout must keep")
     args = parser.parse_args()
     if (args.placed or args.taken) and args.level == "snoop_slice":
         parser.error("the slice has no spare cells")
-    if args.pins and args.level == "snoop_slice":
-        parser.error("the slice's pins are not held to a table")
 
     report = Report()
     try:
@@ -623,11 +707,14 @@ def main():
         check_pins(report, args.level, design)
         if args.pins:
             check_released_pins(report, design, args.pins)
+        if args.macros:
+            check_released_macros(report, design, masters, args.macros)
         if args.level == "snoop_slice":
             check_slice_macros(report, design, masters, core)
         else:
             check_top_slices(report, design, masters, core)
         chained = check_scan(report, args.level, design, masters)
+        check_gates(report, design, masters)
         if args.level == "snoop_slice":
             check_no_spares(report, design)
         else:

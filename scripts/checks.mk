@@ -72,8 +72,9 @@ ir-sum-test:
 
 # FLOORPLAN AND SCAN TARGETS
 # Each level's placed DEF and flow settings against the floorplan and scan targets, then the top's
-# routed DEF, whose spare cells must stand where they stood at placement. CI runs the slice alone, at
-# detailed placement of its own flow.
+# routed DEF, whose spare cells must stand where they stood at placement. Both levels keep their
+# released pins and macro places, as tabled in flow/LEVEL. CI runs the slice alone, at detailed
+# placement of its own flow.
 .PHONY: floorplan-check
 
 FLOORPLAN_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
@@ -86,14 +87,15 @@ RELEASED_PINS := flow/snoop_filter/pins_released.tsv
 floorplan-check:
 	python3 scripts/check_floorplan.py --level snoop_slice --def build/snoop_slice/3_2_place.def \
 	  --lef $(FLOORPLAN_CELL_LEF) $(FLOORPLAN_LEF_DIR)/fakeram_256x64.lef $(FLOORPLAN_LEF_DIR)/fakeram7_64x28.lef \
+	  --pins flow/snoop_slice/pins_released.tsv --macros flow/snoop_slice/macros_released.tsv \
 	  --flow-mk flow/flow.mk --floorplan flow/snoop_slice/floorplan.tcl; \
 	slice=$$?; \
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/3_2_place.def \
-	  --pins $(RELEASED_PINS) \
+	  --pins $(RELEASED_PINS) --macros flow/snoop_filter/macros_released.tsv \
 	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
 	top=$$?; \
 	python3 scripts/check_floorplan.py --level snoop_filter --def build/snoop_filter/6_final.def \
-	  --placed build/snoop_filter/3_2_place.def --pins $(RELEASED_PINS) \
+	  --placed build/snoop_filter/3_2_place.def --pins $(RELEASED_PINS) --macros flow/snoop_filter/macros_released.tsv \
 	  --lef $(FLOORPLAN_TOP_LEF) --flow-mk flow/flow.mk --floorplan flow/snoop_filter/floorplan.tcl; \
 	routed=$$?; \
 	test $$slice -eq 0 && test $$top -eq 0 && test $$routed -eq 0

@@ -82,6 +82,7 @@ else
     --def build/snoop_slice/3_2_place.def \
     --lef "$lef_dir"/asap7sc7p5t_28_R_1x_220121a.lef "$lef_dir"/asap7sc7p5t_28_L_1x_220121a.lef \
       "$lef_dir"/asap7sc7p5t_28_SL_1x_220121a.lef "$lef_dir"/fakeram_256x64.lef "$lef_dir"/fakeram7_64x28.lef \
+    --pins flow/snoop_slice/pins_released.tsv --macros flow/snoop_slice/macros_released.tsv \
     --flow-mk flow/flow.mk --floorplan flow/snoop_slice/floorplan.tcl
 fi
 

@@ -57,24 +57,56 @@ PIN_RUNS = [
     ("spares_top.def", "no_such.tsv", 2, ["unreadable"]),
 ]
 
+# Either level against its released pins and macros: (case, level, pin table, macro table, exit code, checks that
+# must fail, checks that must pass). The slice cases are broken elsewhere, so only the tables' items must pass.
+RELEASE_RUNS = [
+    ("bad_slice.def", "snoop_slice", "pins_slice.tsv", "macros_slice.tsv", 1, SLICE, ["pins/released", "macros/released"]),
+    ("pin_moved_slice.def", "snoop_slice", "pins_slice.tsv", "macros_slice.tsv", 1, ["pins/released"], ["macros/released"]),
+    ("pin_layer_slice.def", "snoop_slice", "pins_slice.tsv", "macros_slice.tsv", 1, ["pins/released"], ["macros/released"]),
+    ("macro_moved_slice.def", "snoop_slice", "pins_slice.tsv", "macros_slice.tsv", 1, ["macros/released"], ["pins/released"]),
+    ("count_slice.def", "snoop_slice", "pins_slice.tsv", "macros_slice.tsv", 1, ["macros/count", "macros/released"],
+     ["pins/released"]),
+    ("spares_top.def", "snoop_filter", "pins_top.tsv", "macros_top.tsv", 0, [], EVERY),
+    ("macro_moved_top.def", "snoop_filter", "pins_top.tsv", "macros_top.tsv", 1, ["macros/released"], EVERY),
+    ("macro_turned_top.def", "snoop_filter", "pins_top.tsv", "macros_top.tsv", 1, ["macros/released", "slices/orientation"], EVERY),
+    ("macro_missing_top.def", "snoop_filter", "pins_top.tsv", "macros_top.tsv", 1,
+     ["macros/released", "slices/placed", "scan/slices"], EVERY),
+    ("macro_new_top.def", "snoop_filter", "pins_top.tsv", "macros_top.tsv", 1, ["macros/released"], EVERY),
+    ("spares_top.def", "snoop_filter", None, "no_such.tsv", 2, ["unreadable"], []),
+]
+
+# Clock gates against the registers they clock: (case, exit code, checks that must fail)
+GATE_RUNS = [
+    ("gates_top.def", 0, []),
+    ("gate_far_top.def", 1, ["gates/near"]),
+    ("gate_idle_top.def", 1, ["gates/near"]),
+]
+
 
 def main():
     faults = []
-    runs = [entry + ([], None) for entry in RUNS]
-    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, taken, None)
+    runs = [entry + ([], None, None) for entry in RUNS]
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, taken, None, None)
              for case, taken, code, failing in TAKEN_RUNS]
-    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, [], table)
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, [], table, None)
              for case, table, code, failing in PIN_RUNS]
-    for case, level, settings, placed, code, failing, passing, taken, table in runs:
+    runs += [(case, level, "floorplan.tcl" if level == "snoop_slice" else "good_top_floorplan.tcl", None, code, failing,
+              passing, [], table, macros) for case, level, table, macros, code, failing, passing in RELEASE_RUNS]
+    runs += [(case, "snoop_filter", "good_top_floorplan.tcl", None, code, failing, EVERY, [], None, None)
+             for case, code, failing in GATE_RUNS]
+    for case, level, settings, placed, code, failing, passing, taken, table, macros in runs:
         command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", level,
                    "--def", str(CASES / case), "--lef", str(CASES / "cells.lef"), str(CASES / "spares.lef"),
-                   "--flow-mk", str(CASES / "flow.mk"), "--floorplan", str(CASES / settings)]
+                   str(CASES / "gates.lef"), "--flow-mk", str(CASES / "flow.mk"), "--floorplan", str(CASES / settings)]
         if placed:
             command += ["--placed", str(CASES / placed)]
             case = f"{case} against {placed}"
         if table:
             command += ["--pins", str(CASES / table)]
             case = f"{case} against {table}"
+        if macros:
+            command += ["--macros", str(CASES / macros)]
+            case = f"{case} against {macros}"
         if taken:
             command += ["--taken", *taken]
             case = f"{case} with {' '.join(taken)} taken"
