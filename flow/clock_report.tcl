@@ -90,3 +90,27 @@ foreach corner $corners {
     }
   }
 }
+
+# GATING CHECKS
+# The worst setup and hold slack at the gates' enable and test enable pins, which the timer checks
+# against each gate's clock pin.
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
+  -filter "direction == input && name != CLK"]
+if {[dict size $gates] && ![llength $gate_pins]} {
+  error "clock report: no enable pin found on the [dict size $gates] gates"
+}
+foreach corner $corners {
+  if {![llength $gate_pins]} {
+    puts [format "CLOCKS %s %s %s gating no gate" $::env(DESIGN) $::env(MODE) $corner]
+    continue
+  }
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -to $gate_pins] 0]
+    if {$path eq ""} {
+      error "clock report: no timed path to a gate's enable at $corner"
+    }
+    lappend slacks [get_property $path slack] [get_full_name [get_property $path endpoint]]
+  }
+  puts [format "CLOCKS %s %s %s gating setup %.1f ps at %s hold %.1f ps at %s" $::env(DESIGN) $::env(MODE) $corner {*}$slacks]
+}
