@@ -409,13 +409,16 @@ Test hookup
      - 1, so the raw resets bypass their synchronizers
    * - ``scan_en``
      - held at 0
-     - 1, so every scan flop takes its scan input
+     - 1, so every scan flop takes its scan input and every clock gate is
+       open
    * - ``scan_in[59:0]``, ``scan_out[59:0]``
      - unused
      - chains
 
 The constraints of ``func`` and ``bist`` set both controls to 0, so the chip
-must tie them or drive them low outside test. The slices read no
+must tie them or drive them low outside test. From release 1.3 ``scan_en``
+is also the test enable of every clock gate at both levels, so it opens all
+of them when high, and power at the workload rests on its being low. The slices read no
 ``test_mode``, since their reset arrives synchronized from the top. The scan
 chains exist only in the layout netlists, because the layout flow stitches
 them and the RTL ties ``scan_out`` low.

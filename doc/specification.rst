@@ -678,6 +678,12 @@ The die is 79.11 x 158.22 um and the core 76.95 x 156.06 um (12,008.8 um2).
 The floorplan reads 54.07% with the taps at 0.43%. Placement then fills
 41.4% of the free rows with cells, at a placement density of 0.51.
 
+The outline was frozen with the RTL, and the floorplan script now sets it
+rather than sizing it. The gated netlist of release 1.3 scans to 3,563.2 um2,
+18 um2 more, which the sizing would have rounded up to 79.38 um. In the
+frozen outline it reads 54.22%, and the script stops if the share strays 2
+points from 54%.
+
 Slice macros
 ~~~~~~~~~~~~
 
@@ -737,9 +743,12 @@ Slice pins
 All 367 signal ports sit on the south edge, on M5, at least four tracks
 apart. At the default of two tracks the pins gathered at the two corners, and
 the top's wires into neighbouring slices overflowed the horizontal layers at
-the channel mouths. The order along the edge is set by the pin placer from
-the first placement. The same order holds in all four copies. In the routed
-slice it runs west to east as follows.
+the channel mouths. The order along the edge was set by the pin placer from
+the first placement of release 1.0. Since release 1.3 every pin is made on
+that shape from a table of release 1.2's routed slice
+(``flow/snoop_slice/pins_released.tsv``, as the top's pins are), because the
+gated netlist had moved 185 of the 367. The same order holds in all four
+copies. In the routed slice it runs west to east as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1620,6 +1629,14 @@ gates, which saves about 3.6 mW of 9.32 mW (39%). At the top about 3,070 of
 3,733 gated flops are closed under 92 gates, which saves about 4.5 mW of
 12.41 mW (36%). The top's total also falls by four times the slice's saving.
 These are estimates, and the sign-off power run decides.
+
+The sign-off power check of the gated layouts (S37, S38) reads 6.12 mW of
+standard cells in the slice (34.3% below 1.2's 9.32 mW) and 8.28 mW at the
+top (33.3% below 12.41 mW). The totals fall from 35.10 to 31.91 mW and from
+166.78 to 149.86 mW. In the last 24 quiet cycles of the workload run the
+standard cells draw 4.82 mW in the slice (8.10 mW in 1.2) and 4.97 mW at the
+top (9.36 mW). The run record (``runs/clock_gating.rst``) splits these by
+group and unit.
 
 Timing of the gates
 ^^^^^^^^^^^^^^^^^^^

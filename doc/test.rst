@@ -189,6 +189,14 @@ the working build of 1.2 (R6) and its release build (R11) the top's chains hold 
 6, 8, 10, inverted at ``scan_out``) or 470 flops (2, 4, 7, 9, 11, true), with
 4 lockup latches (chains 0, 5, 6, 7), and a full load takes 470 cycles.
 
+From release 1.3, 2,736 flops of each slice and 3,733 of the top's logic are
+clocked through the clock gates of the Clock gating section of the
+specification. Each gate's test enable is ``scan_en``, so the gated flops
+stay on their chains and shift like the others. The chains keep 1.2's
+lengths (431 or 432 flops in the slice, 469 or 470 at the top). The top's
+chains of R14, the working build of 1.3, pass between ``clk`` and ``pclk``
+six times, so they hold 6 lockup latches (chains 0, 2, 5, 6, 7 and 8).
+
 Shift procedure:
 
 - Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1. In test

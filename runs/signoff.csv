@@ -3,32 +3,32 @@ snoop_filter,bench_bist_cycles,2685
 snoop_filter,bench_device_lookups_per_kcycle,995.9
 snoop_filter,bench_host_hit_cycles,10
 snoop_filter,bench_host_lookups_per_kcycle,996
-snoop_filter,cell_area_um2,4531.13
+snoop_filter,cell_area_um2,4544.18
 snoop_filter,core_area_um2,99164.6
 snoop_filter,die_area_um2,100541
-snoop_filter,excepted_endpoints,3328
+snoop_filter,excepted_endpoints,3372
 snoop_filter,exceptions,12
-snoop_filter,hold_slack_ns,0.009944
+snoop_filter,hold_slack_ns,0.008784
 snoop_filter,max_delays_ns,6
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,166.777
-snoop_filter,setup_slack_ns,0.128354
-snoop_filter,synth_cells,24342
-snoop_filter,timed_endpoints,37108
-snoop_filter,wire_length_um,389660
+snoop_filter,power_mw,149.86
+snoop_filter,setup_slack_ns,0.082464
+snoop_filter,synth_cells,24904
+snoop_filter,timed_endpoints,37390
+snoop_filter,wire_length_um,395353
 snoop_slice,bench_bist_cycles,2685
 snoop_slice,bench_device_lookups_per_kcycle,995.9
 snoop_slice,bench_host_hit_cycles,10
 snoop_slice,bench_host_lookups_per_kcycle,996
-snoop_slice,cell_area_um2,3846.29
+snoop_slice,cell_area_um2,3970.59
 snoop_slice,core_area_um2,12008.8
 snoop_slice,die_area_um2,12516.8
 snoop_slice,excepted_endpoints,0
 snoop_slice,exceptions,3
-snoop_slice,hold_slack_ns,0.011001
+snoop_slice,hold_slack_ns,0.009075
 snoop_slice,period_ns,1.111
-snoop_slice,power_mw,35.1047
-snoop_slice,setup_slack_ns,0.084317
-snoop_slice,synth_cells,22183
-snoop_slice,timed_endpoints,32637
-snoop_slice,wire_length_um,159668
+snoop_slice,power_mw,31.9069
+snoop_slice,setup_slack_ns,0.053152
+snoop_slice,synth_cells,22293
+snoop_slice,timed_endpoints,32796
+snoop_slice,wire_length_um,171390
