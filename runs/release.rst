@@ -7,7 +7,10 @@ release 1.1 only the bench, the top's constraints (an input delay on the
 reset ports, ``handoff.rst``), the flat timing script and the documents
 changed. The second RTL change after the freeze is commit 6464b40, which
 folds release 1.1's ``BI_COUNT`` patch into the RTL and bench for release
-1.2. The slice's RTL has not changed since d0eff8b.
+1.2. The third is commit 3649d6f, the clock gates of release 1.3, made for
+its power recovery, which changes the RTL of both levels but none of their
+registers or behaviour. The bench has not changed since 7d31581 but for its
+README.
 
 Release 1.0
 -----------
@@ -654,3 +657,112 @@ commits add the released-pin table and its check's four test runs, and the
 bench cases of M1, which add about 10 s to each bench run. CI on a clean
 clone of 4c42a8e with an empty HOME passed 14 of 14 steps in 42.5 minutes
 at ``CI_JOBS=3``, beside the third release run, and was not timed alone.
+
+Release 1.3
+-----------
+
+Release 1.3 gates the clocks of the register groups that hold their value,
+53 gates in each slice and 92 at the top, for a third less standard-cell
+power at the workload (Specification, Clock gating; ``clock_gating.rst``).
+Its registers and behaviour are 1.2's, so ``ID`` still reads 0x53460002, and
+every functional, reset, BIST, ECC and throughput result comes from the bench
+as it stood for 1.2. Both levels keep 1.2's outlines, macro places and pins,
+and the top its 420 spares. The slice's pins and outline are now set from
+1.2's routed slice and its frozen size, since the gated netlist had moved
+them.
+
+Release 1.3 is commit d09eed0. Its release run took one clean checkout of
+it, whose ``build/`` was an empty folder::
+
+    make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+    make handoff HANDOFF_RUN=H7 HANDOFF_PINS_REFERENCE=<1.2 build>/handoff/snoop_filter.lef
+    make handoff-test
+
+R15 is its layout, F13 its flat timing, S39 and S40 its sign-off of the slice
+and the top, and H7 its hand-off. ``runs/signoff.csv`` is the record of S37
+and S38, the whole ``--record`` runs of the same layout on the working build
+(R14). Every file of R15 from synthesis to the abstract has the same SHA-256
+sum as R14's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - S39
+     - ``snoop_slice``, ``--release``
+     - SIGNOFF PASS, 29 checks passed, ``record`` included
+   * - S40
+     - ``snoop_filter``, ``--release``
+     - SIGNOFF PASS, 30 checks passed, ``levels`` and ``record`` included
+   * - own checks
+     - in the same ``make signoff``
+     - all passed, and ``make signoff`` exited 0 after 89 minutes: scan shift
+       of all 72 chains, the four-state reset check on the RTL and the routed
+       netlists, the summed drop (1.754% VDD, 2.513% VSS), the floorplan and
+       scan check (26, 36 and 37 items met), the constraint checks of both
+       levels, and the flat timing F13 (+62.1 ps setup, +9.7 ps hold at FF)
+   * - H7
+     - ``make handoff`` and ``handoff-test`` on that build
+     - every view read back; the abstract's 526 pins equal 1.2's (H6) by
+       ``HANDOFF_PINS_REFERENCE``, and the slice's abstract equals 1.2's in
+       its 369 pins (``scripts/compare_lef_pins.py --macro snoop_slice``);
+       ``make handoff-test`` rejected 7 of 7 broken copies; the
+       ``MANIFEST`` names commit d09eed0 and run H7
+
+Against release 1.2 (S34, S35, F11), from the same kind of run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2
+     - 1.3
+   * - standard-cell power at the workload, slice / top (mW)
+     - 9.32 / 12.41
+     - 6.12 / 8.28
+   * - total power at the workload, slice / top (mW)
+     - 35.10 / 166.78
+     - 31.91 / 149.86
+   * - standard cells at rest, slice / top (mW, I1 to I4)
+     - 8.10 / 9.36
+     - 4.82 / 4.97
+   * - setup at SS, slice / top / flat (ps)
+     - +84.3 / +128.4 / +74.3
+     - +53.2 / +82.5 / +62.1
+   * - hold at FF, slice / top / flat (ps)
+     - +11.0 / +9.9 / +7.6
+     - +9.1 / +8.8 / +9.7
+   * - shift setup, slice / top (ps)
+     - +3,663 / +2,713
+     - +3,610 / +2,683
+   * - clock insertion at SS, mean, slice / top ``clk`` (ps)
+     - 218.6 / 433.6
+     - 267.6 free, 266.6 gated / 535.7 free, 535.8 gated
+   * - placed cells, slice / top
+     - 24,823 / 30,645
+     - 26,355 / 31,113
+   * - cell area, slice / top (um2)
+     - 3,846.3 / 4,531.1
+     - 3,970.6 / 4,544.2
+   * - static drop, slice / top, VSS
+     - 0.411% / 2.132%
+     - 0.411% / 2.102%
+   * - top chains' lockup latches
+     - 4
+     - 6
+
+CI of 1.3
+~~~~~~~~~
+
+CI on a clean clone of d09eed0 with an empty HOME passed 14 of 14 steps in
+41.3 minutes at ``CI_JOBS=3``, beside the release run. Alone on the machine
+at its default of 8 jobs, a second clean clone of d09eed0 passed the same 14
+steps in 20.2 minutes (1,212 s), apt included. The most costly step was the
+top's bench, coverage and mutants (880 s).
+
+The first attempt at the release run of d09eed0 filled the disk during the
+top's sign-off, whose checks then stopped with errors, and was ended. It
+judged nothing of the release. The run above started again from an empty
+``build/`` in a new clone, after the caches of older builds were removed.
