@@ -300,3 +300,57 @@ dict for {clock by_corner} $means {
     }
   }
 }
+
+# MACRO DERATE
+# The kit's macros have a typical view only, so their clock-to-output arcs must carry twice the derate
+# of the standard cells. One copy of each macro and one flop are measured against the same arc with
+# the derate taken off, which is why this comes last.
+proc arc_delay {pin corner side} {
+  set name [get_full_name $pin]
+  tee -variable text -quiet [list report_checks -through $pin -path_delay $side -corner $corner -digits 3]
+  foreach line [split $text \n] {
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] >= 4 && [lindex $words 3] eq $name && [string is double -strict [lindex $words 0]]} {
+      return [lindex $words 0]
+    }
+  }
+  return ""
+}
+
+# Late ratio at the slow corner and early ratio at the fast one, from the first output of the cell
+# that lies on a timed path
+proc arc_derates {cell} {
+  set ref [get_property $cell ref_name]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set derated [list [arc_delay $pin slow max] [arc_delay $pin fast min]]
+    if {"" in $derated} continue
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$ref]
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$ref]
+    set plain [list [arc_delay $pin slow max] [arc_delay $pin fast min]]
+    if {"" in $plain || [lindex $plain 0] <= 0 || [lindex $plain 1] <= 0} {
+      error "flat timing: no plain clock-to-output delay at [get_full_name $pin]"
+    }
+    return [list [get_full_name $pin] [expr {[lindex $derated 0] / [lindex $plain 0]}] \
+      [expr {[lindex $derated 1] / [lindex $plain 1]}]]
+  }
+  error "flat timing: no output of [get_full_name $cell] ($ref) lies on a timed path at both corners"
+}
+
+set flop [lindex [get_cells -hierarchical -filter "ref_name =~ DFFHQNx1*"] 0]
+if {$flop eq ""} {
+  error "flat timing: no flop to measure the cell derate on"
+}
+lassign [arc_derates $flop] name cell_late cell_early
+puts [format "FLAT %s %s derate cell %s late %.3f early %.3f" $top $::env(MODE) $name $cell_late $cell_early]
+foreach lib $::env(FLAT_MACRO_LIB) {
+  set ref [file rootname [file tail $lib]]
+  set cell [lindex [get_cells -hierarchical -quiet -filter "ref_name == $ref" *] 0]
+  if {$cell eq ""} {
+    error "flat timing: no instance of $ref"
+  }
+  lassign [arc_derates $cell] name late early
+  puts [format "FLAT %s %s derate macro %s late %.3f early %.3f" $top $::env(MODE) $name $late $early]
+  if {abs(($late - 1) - 2 * ($cell_late - 1)) > 0.002 || abs((1 - $early) - 2 * (1 - $cell_early)) > 0.002} {
+    error "flat timing: $ref is derated late [format %.3f $late] early [format %.3f $early], not twice the cells'"
+  }
+}
