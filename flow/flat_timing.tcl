@@ -333,14 +333,19 @@ proc arc_derates {cell} {
     return [list [get_full_name $pin] [expr {[lindex $derated 0] / [lindex $plain 0]}] \
       [expr {[lindex $derated 1] / [lindex $plain 1]}]]
   }
-  error "flat timing: no output of [get_full_name $cell] ($ref) lies on a timed path at both corners"
+  return ""
 }
 
-set flop [lindex [get_cells -hierarchical -filter "ref_name =~ DFFHQNx1*"] 0]
-if {$flop eq ""} {
+# The first of the flops whose output is timed at both corners in this mode
+set measured ""
+foreach flop [lrange [get_cells -hierarchical -filter "ref_name =~ DFFHQNx1*"] 0 199] {
+  set measured [arc_derates $flop]
+  if {$measured ne ""} break
+}
+if {$measured eq ""} {
   error "flat timing: no flop to measure the cell derate on"
 }
-lassign [arc_derates $flop] name cell_late cell_early
+lassign $measured name cell_late cell_early
 puts [format "FLAT %s %s derate cell %s late %.3f early %.3f" $top $::env(MODE) $name $cell_late $cell_early]
 foreach lib $::env(FLAT_MACRO_LIB) {
   set ref [file rootname [file tail $lib]]
@@ -348,7 +353,11 @@ foreach lib $::env(FLAT_MACRO_LIB) {
   if {$cell eq ""} {
     error "flat timing: no instance of $ref"
   }
-  lassign [arc_derates $cell] name late early
+  set measured [arc_derates $cell]
+  if {$measured eq ""} {
+    error "flat timing: no output of [get_full_name $cell] lies on a timed path at both corners"
+  }
+  lassign $measured name late early
   puts [format "FLAT %s %s derate macro %s late %.3f early %.3f" $top $::env(MODE) $name $late $early]
   if {abs(($late - 1) - 2 * ($cell_late - 1)) > 0.002 || abs((1 - $early) - 2 * (1 - $cell_early)) > 0.002} {
     error "flat timing: $ref is derated late [format %.3f $late] early [format %.3f $early], not twice the cells'"
