@@ -49,8 +49,9 @@ First review
        the acknowledgement.
      - high
      - The pending entry holds the back-invalidate until the acknowledgement
-       and the update, which finds the line by tag. A way held by an open
-       pending entry is never a victim, and later lookups to the line park.
+       and the update, which finds the line by tag. The way that the
+       back-invalidate hit is not a victim until the update, and later
+       lookups to the line park.
      - ``directed/bi_rerequest_same_set``; message model
    * - R4
      - Slice 0 evicts V while the other slices also spill. The device miss

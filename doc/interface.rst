@@ -171,7 +171,8 @@ buffer. An ``RdShared``, ``RdOwn`` or ``Evict`` sent without a credit is a
 protocol error of the host and is not defined further. A ``BIAck`` whose
 ``bi_id`` names no outstanding back-invalidate, whose line differs from it or
 whose tag bits [15:7] are not zero sets ``STATUS.protocol_error`` and is
-otherwise ignored.
+otherwise ignored. A second ``BIAck`` for one back-invalidate sets
+``protocol_error`` and is ignored.
 
 Host response
 ~~~~~~~~~~~~~
@@ -198,7 +199,9 @@ Host response
      - the line was tracked before the request
    * - [10]
      - ``corrected``
-     - the lookup corrected a single-bit error in the set
+     - the pass that gave the response corrected a single-bit error in the
+       set. A lookup that corrects an error and then parks answers 0, and
+       ``ECC_CORRECTED`` counts the error.
    * - [9:0]
      - ``index``
      - line address bits [9:0] (slice and set)
@@ -390,7 +393,7 @@ response transfers.
      - it waits for the back-invalidate's acknowledgement and update; the
        host must acknowledge without waiting for it
    * - two lookups to one set, or two host lookups to one PLRU word, within
-     the write-back window
+       the write-back window
      - the younger waits in the slice scheduler until the older has written
        back; no data is forwarded
    * - a spill and a refetch of one line
@@ -411,9 +414,9 @@ reached through a handshake crossing, so their accesses take several
 register completes at once with ``apb_pslverr`` and a read returns 0.
 
 ``presetn`` sets ``apb_prdata`` to 0. Otherwise it changes only at a
-``pclk`` edge that raises ``apb_pready``, so between transfers it holds the
-value of the last completed one, or 0 if none has completed since
-``presetn``. Software reads it only in a read's completing cycle.
+``pclk`` edge that raises ``apb_pready``, so after a read it holds the value
+read until the next transfer completes. After a write, its value is free.
+Software reads it only in a read's completing cycle.
 
 .. list-table::
    :header-rows: 1
@@ -461,12 +464,18 @@ value of the last completed one, or 0 if none has completed since
        [11:6] ``bit_a``, [17:12] ``bit_b``. While ``arm`` is set, the next
        tag write to that macro of that slice has bit ``bit_a`` of its data
        inverted, and bit ``bit_b`` too when ``double`` is set. ``arm`` then
-       clears.
+       clears. Reads return the fields, with ``arm`` as it stands.
+       Initialization and BIST writes do not take the injection. With
+       ``bit_b`` equal to ``bit_a``, that bit is inverted once.
    * - 0x1C
      - ``POISON_CLEAR``
      - core
-     - write only: [7:0] ``set``, [9:8] ``slice``. Rewrites the poisoned ways
-       of that set as invalid.
+     - [7:0] ``set``, [9:8] ``slice``. A write rewrites the poisoned ways of
+       that set as invalid and leaves a set without one as it is. Every
+       write that the core domain takes sets ``tracking_lost``, whether or
+       not the set holds a poisoned way, because the host may still hold the
+       line that a poisoned way tracked, which its tag no longer names. A
+       read returns 0.
    * - 0x20
      - ``BI_COUNT``
      - core
@@ -476,7 +485,13 @@ value of the last completed one, or 0 if none has completed since
        table.
 
 BIST start is refused, and ``bist_refused`` set, unless every table and queue
-is empty and initialization has ended.
+is empty and initialization has ended. A start while BIST runs is refused
+too.
+
+``tracking_lost`` is set by ``rst_n``, at the end of BIST and by every
+``POISON_CLEAR`` write. While it is set, every device miss is
+back-invalidated with reason 2 and ``held`` 0, without a refetch. Software
+clears it with ``CONTROL`` bit 1 once the host holds no device lines.
 
 Counters
 ~~~~~~~~

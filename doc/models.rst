@@ -256,7 +256,7 @@ The readings above, now rules of the specification, remove all three in
 ``retry_overflow`` and ``meta_backpressure``.
 
 1. Park behind an ending entry (``park-misses-ending-entry``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ It keeps the line's in-flight entry while parked, so nothing parks behind it
 and no other lookup of its line is in the pipeline.
 
 2. Retry buffer overflow (``retry-room-unreserved``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ three) reached about four million states in 234 s without an error, with
 states still queued, and was stopped there.
 
 3. Metadata output overflow (``meta-room-unreserved``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``mq_ready`` low, host misses keep spilling and host evicts that miss
 keep sending ``WriteClear``. Each host request is still answered on ``hr_``,
@@ -361,9 +361,10 @@ Decisions
   buffer and does not say what becomes of its entry. Freeing it would let the
   lookup parked behind it go first. Neither model reaches this case with its
   cut-down traffic.
-- A way is excluded from victim choice while any open entry holds its line.
-  Only a back-invalidate, and the lookups parked behind it, can hold a line
-  that is still tracked, because a parked host lookup keeps the line's
+- A tracked way is excluded from victim choice while any open entry holds
+  its line. The lowest invalid way is taken even while an open entry holds
+  it. Only a back-invalidate, and the lookups parked behind it, can hold a
+  line that is still tracked, because a parked host lookup keeps the line's
   in-flight entry and nothing parks behind it. This is therefore the
   specification's rule.
 - A replayed device lookup that ends as a plain hit keeps its entry until its

@@ -75,16 +75,21 @@ Host requests
      - ``WriteClear`` of the line's metadata, since it may have been spilled
      - ``EvictDone``
 
-Victim choice, in order: the lowest-numbered invalid way; else the tree-PLRU
-victim; else, when that way is excluded, the lowest-numbered way that is not.
-The PLRU tree of a set has bit 0 at the root, bits 1 and 2 for the halves and
-bits 3 to 6 for the pairs. A bit at 0 points the victim to the lower-numbered
-ways, and a touch points every bit on the way's path away from it. A touch
-that leaves the tree as it was is not written. ``Evict`` does not touch the
-tree.
-A way is excluded when it is poisoned, or when an open pending entry holds it
-(a back-invalidate of a tracked line). If every way is excluded, the lookup is
-retried later. A hit with no state change writes the PLRU macro alone.
+Victim choice, in order: (1) the lowest-numbered invalid way; (2) else the
+tree-PLRU victim; (3) else, when that way is excluded, the lowest-numbered way
+that is not. The PLRU tree of a set has bit 0 at the root, bit 1 for ways 0
+to 3, bit 2 for ways 4 to 7, and bits 3 to 6 for ways 0-1, 2-3, 4-5 and 6-7. A
+bit at 0 points the victim to the lower-numbered ways, and a touch points
+every bit on the way's path away from it. A touch that leaves the tree as it
+was is not written. ``Evict`` does not touch the tree.
+
+A way is excluded when it is poisoned, or while the back-invalidate of a
+device hit on it waits for its acknowledgement and its update. Step 1 takes an
+invalid way even while an open entry holds it. This is harmless, because the
+update finds its line by tag. The only invalid way that step 1 passes over is
+an excluded way that ``POISON_CLEAR`` has rewritten as invalid. If every way
+is excluded, the lookup is retried later. A hit with no state change writes
+the PLRU macro alone.
 
 Device requests
 ~~~~~~~~~~~~~~~
@@ -98,7 +103,8 @@ A device request first checks the set. In order:
    * - condition
      - action
      - response
-   * - the set has a poisoned way
+   * - the set has a poisoned way, including one that this lookup finds
+       uncorrectable
      - back-invalidate, reason 3, ``held`` 0
      - ``DoneAfterBI``
    * - hit, exclusive
@@ -145,13 +151,15 @@ with a poisoned way reports the hit way in ``way``, and that way is held
 against victim choice like any other tracked line under back-invalidate.
 
 The slice counts a ``BIAck`` only for an entry whose back-invalidate has been
-sent and whose line matches, a refetch result only for an entry that waits for
-one, and a delivery report only for an entry whose device response has been
-sent. Anything else, an entry number beyond the table included, pulses
-``proto_err`` and is ignored. The top keeps a back-invalidate open from its
-transfer on ``host_bi_`` until the device response of its entry has been
-delivered, and checks the ``BIAck`` fields that it can (tag bits [15:7], line
-bits [45:34], the slice in line bits [1:0] and that the ``bi_id`` is open).
+sent and not yet acknowledged and whose line matches, a refetch result only
+for an entry that waits for one, and a delivery report only for an entry whose
+device response has been sent. Anything else, an entry number beyond the table
+included, pulses ``proto_err`` and is ignored. The top keeps a back-invalidate
+open from its transfer on ``host_bi_`` until the device response of its entry
+has been delivered, and checks the ``BIAck`` fields that it can (tag bits
+[15:7], line bits [45:34], the slice in line bits [1:0] and that the
+``bi_id`` is open). A second ``BIAck`` for one back-invalidate sets
+``protocol_error`` and is ignored.
 
 Device lookups do not touch the PLRU state.
 
@@ -192,8 +200,9 @@ Three rules keep it so:
 
 A device lookup that takes an entry, as a miss, a back-invalidate or a parked
 lookup, hands its line to the pending table. The slice then releases its
-in-flight entry at the top. A host lookup keeps its in-flight entry until its
-response transfers, parked or not.
+in-flight entry at the top. A device lookup keeps one entry from its refetch
+to its response, so its ``bi_id`` names the entry of its refetch. A host
+lookup keeps its in-flight entry until its response transfers, parked or not.
 
 A host lookup touches the PLRU tree at its result, so a slice applies its
 touches in the order in which its host lookups end. That is also the order of
@@ -210,6 +219,22 @@ accepting lookups; those that need an entry wait in its retry buffer, and only
 once that buffer and the input queue are full does the slice stop taking
 lookups. The ports then stall when that slice's per-slice queue is full, which
 also holds requests to the other slices behind them.
+
+Lookup rate. The filter takes one host and one device lookup a cycle, and must
+keep at least 990 of each in 1000 cycles on the bench's workload. There both
+ports offer a request in every cycle after 4,096 host lines have been filled,
+at a memory latency of 24 cycles.
+
+- Host mix: 98.5% ``RdShared`` hits, 0.5% ``RdOwn`` of shared lines, 0.5%
+  ``Evict`` and 0.5% refills.
+- Device mix: 50% reads of host-shared lines, 49.7% misses on lines that the
+  host never held and 0.3% writes of host-held lines.
+- Back-invalidates stay under 0.5% of cycles and metadata requests under 0.8
+  a cycle.
+
+The rate holds for addresses spread over the slices and sets, with the misses
+within the metadata port and the pending tables. Lookups of one set within the
+write-back window wait, and lower it.
 
 Top
 ---
@@ -229,11 +254,12 @@ compares the host and device heads with every valid entry and with each other,
 and decides in that cycle which head allocates and which stalls. A head whose
 line matches a valid entry stalls. When both heads carry the same line and no
 entry matches, priority alternates between the ports on each such tie. A head
-also stalls when the table is full or its per-slice queue is full. The stall
-holds the input stage only, never a port signal. An entry is freed when the
-host response transfers (host requests), when the device response transfers
-(device lookups that took no pending entry), or when the slice releases it
-(device lookups that took one).
+also stalls when the table is full or its per-slice queue is full. An
+``Error`` head does not wait for a free entry. The stall holds the input stage
+only, never a port signal. An entry is freed when the host response transfers
+(host requests), when the device response transfers (device lookups that took
+no pending entry), or when the slice releases it (device lookups that took
+one).
 
 Spill and refetch queues. Each slice sends its spills, clears and refetches to
 the top on one ordered channel. Writes go into the spill queue (128 entries on
@@ -346,7 +372,24 @@ two. The all-zero word is a valid invalid way. Each lookup checks all eight
 ways. A corrected way is counted and its word is written back in the lookup's
 own write-back. A way with an uncorrectable error is counted and rewritten as
 poisoned (tag 0, state 3, valid check bits). A poisoned way never hits and is
-never a victim. Software clears the mark with ``POISON_CLEAR``.
+never a victim.
+
+A ``POISON_CLEAR`` write clears one set of one slice. The clear rewrites the
+poisoned ways of the set as invalid, and a set without a poisoned way is left
+as it is. The host may still hold the line that a poisoned way tracked, which
+its tag no longer names, so every ``POISON_CLEAR`` write that the core
+register block takes sets ``tracking_lost`` (Initialization), whether or not
+the set holds a poisoned way. The bit reaches the slices ahead of the clear,
+so no lookup sees the cleared set before it sees the bit. No register names
+a poisoned set, so software clears every set of every slice. After an
+uncorrectable error, software therefore:
+
+- writes ``POISON_CLEAR`` for each of the 256 sets of each slice
+- has the host give up its device lines
+- then clears ``tracking_lost``.
+
+A host miss to a set whose eight ways are all poisoned waits for the clear,
+and the host port stops once its credits are spent.
 
 Each macro wrapper (``tag_ram``, ``plru_ram``, ``queue_ram``) holds the BIST
 2:1 mux on every macro input and nothing else between the last functional
@@ -360,9 +403,13 @@ After reset, and after BIST, each slice writes every set as invalid with
 valid check bits (256 cycles) and clears the PLRU words (64 cycles, in the
 same window). No request port accepts a transfer until every slice has ended
 its initialization: ``host_req_credit`` stays low and ``dev_req_ready`` stays
-low. Both events lose ownership that the host may still hold, so both set
-``tracking_lost``. While it is set, every device miss is back-invalidated
-without a refetch. Software clears it once the host holds no device lines.
+low.
+
+Reset and the end of BIST lose ownership that the host may still hold, and so
+does a poison clear (Memories and ECC). Each of them sets ``tracking_lost``.
+While it is set, every device miss is back-invalidated (reason 2) without a
+refetch. Software clears the bit with a ``CONTROL`` write once the host holds
+no device lines.
 
 Clocks and resets
 -----------------
@@ -406,8 +453,8 @@ reset. In test mode the raw resets bypass the synchronizers.
      - 50 ns
    * - ``presetn``
      - clears the APB registers and both halves of the APB crossing. Lookups
-       run on; a core register access in progress is abandoned and has no
-       effect.
+       run on. A core register access in progress is abandoned, and a write
+       may already have taken effect (APB access to core registers).
      - 50 ns
 
 A reset that enters the other, running domain is synchronized there on
@@ -423,12 +470,18 @@ APB access to core registers
 
 An access to a ``core`` register raises a request level in the ``pclk``
 half, with address, write flag and data held in ``pclk`` flops. The core half
-synchronizes the request, performs the access on its rising edge, holds read
-data and error in ``clk`` flops and raises an acknowledge level. The ``pclk``
-half synchronizes the acknowledge, completes the APB transfer with the held
-read data, and drops the request; the core half then drops the acknowledge.
-The held data changes only while the other side waits, so it is sampled under
-the synchronized handshake and crosses without synchronizers of its own.
+synchronizes the request and performs the access at the ``clk`` edge at which
+it sees it, about three ``clk`` cycles after the request rises. At that edge
+it holds read data and error in ``clk`` flops and raises an acknowledge level.
+The ``pclk`` half synchronizes the acknowledge, completes the APB transfer
+with the held read data about three ``pclk`` edges after the acknowledge
+rises, and drops the request. The core half then drops the acknowledge. The
+held data changes only while the other side waits, so it is sampled under the
+synchronized handshake and crosses without synchronizers of its own.
+
+A ``presetn`` that falls between the core half's access and the APB
+completion leaves a write done (a BIST start, a cleared counter, an armed
+injection or a cleared set), and the APB transfer never completes.
 
 Memory BIST
 -----------
@@ -437,10 +490,11 @@ Software starts BIST with ``CONTROL`` bit 0. The start is refused, and
 ``bist_refused`` set, unless initialization has ended and every table and
 queue is empty (in-flight table, per-slice queues, spill and refetch queues,
 response queues, and each slice's input queue, pipeline, retry buffer,
-pending table and output queues). The port buffers and credit counts are not
-part of this and are not reset by BIST: a host request sent on a credit that
-the host already holds during BIST waits in the host buffer, and
-``dev_req_ready`` stays low until initialization ends after BIST.
+pending table and output queues). A start while BIST runs is refused too.
+The port buffers and credit counts are not part of this and are not reset by
+BIST: a host request sent on a credit that the host already holds during BIST
+waits in the host buffer, and ``dev_req_ready`` stays low until initialization
+ends after BIST.
 
 The controller runs March C- on all 22 macros at once:
 ``{⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}``, with solid
@@ -451,8 +505,8 @@ cycles. The controller broadcasts operation, address and background through a
 register at each slice boundary and another next to each macro. Each macro has
 its own comparator and sticky fail bit in its wrapper. When the march ends,
 ``bist_done`` is set, every queue pointer is reset, ``tracking_lost`` is set
-and the slices initialize as after reset. ``BIST_FAIL`` then gives each
-macro's result.
+and the slices initialize as after reset. BIST does not reset ``seq``.
+``BIST_FAIL`` then gives each macro's result.
 
 The length follows from the march and the registers on its way. The core
 half takes the start write at a ``clk`` edge, and ``dev_req_ready`` falls at
