@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 12
 
-# Clock domain of every flop, and the first stages of synchronizers (a flop loaded straight from a
-# flop of another clock), which must not end a chain.
+# Clock domain of every flop, and the first stages of synchronizers, which must not end a chain. A
+# synchronizer's first stage is loaded from a flop of another clock through its synchronous reset gate,
+# so every flop that a flop of another clock reaches through a few gates counts as one.
 set domain {}
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -25,17 +26,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Flops that feed a net through at most three gates
+proc flops_behind {net levels} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential]} {
+      lappend found $driver
+    } elseif {$levels > 0} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[flops_behind [$input getNet] [expr {$levels - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set first_stages {}
 foreach flop $flops {
-  set net [[$flop findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [[$driver getMaster] isSequential]
-        && [dict get $domain [$driver getName]] ne [dict get $domain [$flop getName]]} {
+  set own [dict get $domain [$flop getName]]
+  foreach driver [flops_behind [[$flop findITerm D] getNet] 3] {
+    if {[dict exists $domain [$driver getName]] && [dict get $domain [$driver getName]] ne $own} {
       lappend first_stages [$flop getName]
+      break
     }
   }
 }
+puts "Flops loaded from another clock, kept off the ends of the chains: [llength $first_stages]"
 
 # Strips across the edge, each with its outbound and return halves.
 proc flop_position {flop} {
