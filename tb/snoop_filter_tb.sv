@@ -2532,10 +2532,54 @@ module snoop_filter_tb;
     expect_register(REG_ECC_UNCORR, 32'hFFFF, 32'(model.uncorrectable_count), {what, ": ECC_UNCORRECTABLE"});
   endtask
 
+  // POISON CLEAR OF A HELD LINE
+  // A double error poisons the way of a line that the host holds exclusive.
+  // After the clear no way names the line, so the device read that follows
+  // must miss and, with tracking_lost set by the clear, back-invalidate it
+  // before DoneAfterBI. Starts with tracking_lost clear and the host empty,
+  // and ends so again.
+  task automatic case_ecc_poison_clear_held_line();
+    bit [33:0] held;
+    bit [33:0] other;
+    case_begin("ecc_poison_clear_held_line");
+    clear_logs();
+    held = make_line(3, 'hAA, 'h7A7A7A);
+    other = make_line(3, 'hAA, 'h7B7B7B);
+
+    // double error in way 0, written with the grant
+    inject(3, 0, 1'b1, 5, 9);
+    host_op(RD_OWN, held);
+    if (model.tracked_way(held) != 0) fail($sformatf("bench: %s not in way 0", line_text(held)));
+
+    // the next lookup of the set poisons way 0
+    host_op(RD_SHARED, other);
+    if (model.way_state[3]['hAA][0] != snoop_ref::POISONED || model.tracked_way(other) != 1)
+      fail("bench: way 0 not poisoned or the second line not in way 1");
+    if (host.state_of(held) != 2'd2) fail($sformatf("bench: the host does not hold %s exclusive", line_text(held)));
+
+    reg_write(REG_POISON_CLEAR, {22'd0, 2'd3, 8'hAA});
+    model.poison_clear(3, 'hAA);
+    tick(100);
+    device_op(DEV_READ, held);
+    expect_status_bit(STATUS_TRACKING_LOST, model.tracking_lost, "tracking_lost after POISON_CLEAR");
+    expect_counters("poisoned way of a held line");
+
+    flush_host_with_model();
+    clear_tracking_lost();
+
+    // a clear of a set with no poisoned way sets it too
+    reg_write(REG_POISON_CLEAR, {22'd0, 2'd3, 8'hAA});
+    model.poison_clear(3, 'hAA);
+    expect_status_bit(STATUS_TRACKING_LOST, model.tracking_lost, "tracking_lost after POISON_CLEAR of a clean set");
+    clear_tracking_lost();
+    case_end();
+  endtask
+
   task automatic test_ecc();
     bit [33:0] line;
     start_up();
     clear_tracking_lost();
+    case_ecc_poison_clear_held_line();
 
     case_begin("ecc_single");
     clear_logs();

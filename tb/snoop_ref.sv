@@ -333,10 +333,13 @@ class snoop_ref;
     meta_write(META_WRITE_CLEAR, line);
   endfunction
 
+  // A poisoned way's line is unknown and the host may still hold it, so every
+  // clear sets tracking_lost, whether or not the set holds a poisoned way.
   function void poison_clear(int s, int set);
     for (int w = 0; w < 8; w++) begin
       if (way_state[s][set][w] == POISONED) write_way(s, set, w, '0, INVALID);
     end
+    tracking_lost = 1'b1;
   endfunction
 
   function bit [1:0] tracked_state(bit [33:0] line);
