@@ -112,14 +112,20 @@ module core_regs (
     end
   end
 
-  // A set event wins over a clear written in the same cycle.
+  // A set event wins over a clear written in the same cycle. A poison clear
+  // drops a way whose line the host may still hold, so it sets tracking_lost
+  // as BIST does. The bit reaches the slices' decide stage ahead of the clear.
+  logic poison_clear_write;
+
+  assign poison_clear_write = write && (xaddr == ADDR_POISON_CLEAR);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracking_lost  <= 1'b1;
       protocol_error <= 1'b0;
       bist_refused   <= 1'b0;
     end else begin
-      if (bist_done_pulse) begin
+      if (bist_done_pulse || poison_clear_write) begin
         tracking_lost <= 1'b1;
       end else if (control_write && xwdata[1]) begin
         tracking_lost <= 1'b0;
@@ -293,7 +299,7 @@ module core_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc_valid <= 4'd0;
-    end else if (write && (xaddr == ADDR_POISON_CLEAR)) begin
+    end else if (poison_clear_write) begin
       pc_valid <= 4'd1 << xwdata[9:8];
     end else begin
       pc_valid <= pc_valid & ~pc_ready;
@@ -301,7 +307,7 @@ module core_regs (
   end
 
   always_ff @(posedge config_clk) begin
-    if (write && (xaddr == ADDR_POISON_CLEAR)) begin
+    if (poison_clear_write) begin
       pc_set <= xwdata[7:0];
     end
   end
