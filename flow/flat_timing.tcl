@@ -8,8 +8,8 @@ set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_R
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat"}]
 set netlists [list build/$block/6_final.v $top_results/6_final.v]
 set spefs [list build/$block/6_final.spef $top_results/6_final.spef]
-set constraints constraints/$top/$::env(MODE).sdc
-foreach file [concat $netlists $spefs [list $constraints]] {
+set constraints [list constraints/$top/$::env(MODE).sdc constraints/$top/slice_macros.sdc]
+foreach file [concat $netlists $spefs $constraints] {
   if {![file exists $file]} {
     error "flat timing: $file is missing"
   }
@@ -68,14 +68,16 @@ if {$listed != $unannotated + $partial || [llength $loaded]} {
 puts "Drivers without parasitics: $unannotated, none with a load"
 
 # CONSTRAINTS
-# The top's constraints of the mode, with the clocks propagated through both levels' trees. The port
-# budgets count from the mean clock arrival at the top's own registers, as in the top's own timing:
-# flat_reference.tcl leaves the copies' registers out of the mean, and a run in which it wrapped
-# nothing stops.
+# The top's constraints of the mode and the slices' macro derates, with the clocks propagated through
+# both levels' trees. The port budgets count from the mean clock arrival at the top's own registers, as
+# in the top's own timing: flat_reference.tcl leaves the copies' registers out of the mean, and a run in
+# which it wrapped nothing stops.
 set ::clock_tree_built 1
 set ::flat_blocks $copies
 source flow/flat_reference.tcl
-read_sdc $constraints
+foreach file $constraints {
+  read_sdc $file
+}
 if {!$::flat_narrowed} {
   error "flat timing: the constraints sourced no helper whose register list could be narrowed to the top's"
 }

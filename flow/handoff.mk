@@ -79,15 +79,17 @@ $(HANDOFF_SPEFS) &: $(HANDOFF)/stamps/spef
 	done
 
 # CONSTRAINTS
-# One file a mode, and one from the flow's constraints without the driving cells for the timing
-# models, since the top that takes the block drives its pins itself.
+# One file a mode, followed by the slices' macro derates, since the hand-off's netlists hold the slices'
+# SRAMs; and one from the flow's constraints without the driving cells for the timing models, since the
+# top that takes the block drives its pins itself.
 $(HANDOFF)/stamps/sdc: $(top_routed) $(layout_kit) flow/handoff_sdc.tcl $(call level_sdcs,snoop_filter) \
     $(call corner_libs,snoop_filter) FORCE
 	@$(handoff_stamp)
 $(HANDOFF_SDCS) $(HANDOFF)/work/model.sdc &: $(HANDOFF)/stamps/sdc
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_step,sdc_$$mode,$(top_env) TIMING_CORNERS="slow fast" \
-	    SDC_SOURCE=constraints/snoop_filter/$$mode.sdc SDC_OUT=$(HANDOFF)/snoop_filter_$$mode.sdc \
+	    SDC_SOURCE=constraints/snoop_filter/$$mode.sdc SDC_EXTRA=constraints/snoop_filter/slice_macros.sdc \
+	    SDC_OUT=$(HANDOFF)/snoop_filter_$$mode.sdc \
 	    $(LAYOUT) flow/handoff_sdc.tcl); \
 	done
 	@$(call handoff_step,sdc_model,$(top_env) TIMING_CORNERS="slow fast" SDC_SOURCE=$(snoop_filter_SDC) \

@@ -165,11 +165,17 @@ proc apply_command {file command} {
   uplevel #0 $command
 }
 
+# SDC_EXTRA names files that follow the mode's constraints where the slices are read as netlists.
 expand $::env(SDC_SOURCE)
+set extra [expr {[info exists ::env(SDC_EXTRA)] ? $::env(SDC_EXTRA) : {}}]
+foreach file $extra {
+  lappend lines ""
+  expand $file
+}
 
 # OUTPUT
 # Runs of blank lines are joined, and no Tcl variable may be left outside braces.
-set text "# $::env(DESIGN) constraints expanded from $::env(SDC_SOURCE) on the routed layout\n"
+set text "# $::env(DESIGN) constraints expanded from [join [concat $::env(SDC_SOURCE) $extra] { and }] on the routed layout\n"
 append text "# Times are in ps and loads in fF, the units of the kit's libraries.\n\n"
 set blank 1
 foreach line $lines {
