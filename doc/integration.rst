@@ -464,6 +464,8 @@ Estimates and open items
 - The SRAM and register-file views are typical only, so every timing figure
   here and in the Liberty views is an estimate. The constraints give those
   macros twice the cell derate (0.90 early, 1.10 late) to cover part of it.
+  Each mode's file in the hand-off ends with the slices' SRAM derates, which
+  name the SRAMs inside the slices' netlists, so a flat read takes them.
 - Power and IR drop are estimates too, because the register files' power is
   only what their Liberty and the stated macro power give.
 - Hold margins at the top are small. The worst is +6.0 ps at FF in sign-off

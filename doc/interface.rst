@@ -430,8 +430,10 @@ Software reads it only in a read's completing cycle.
      - ``ID``
      - pclk
      - [31:0] 0x53460001 in release 1.0 and 0x53460002 from release 1.1 on,
-       read only. Release 1.2 has 1.1's registers and behaviour, so it reads
-       0x53460002 too, and software needs no new case for it.
+       read only. Releases 1.2 to 1.4 keep 1.1's registers. In 1.4 a
+       ``POISON_CLEAR`` write also sets ``tracking_lost``, and the procedure
+       after an uncorrectable error (Specification, Memories and ECC) serves
+       every release, so software needs no case by release.
    * - 0x04
      - ``STATUS``
      - core
