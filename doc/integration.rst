@@ -53,6 +53,20 @@ patterns of all twelve top chains, which hold 469 to 470 flops. ``make
 handoff`` on the release build of 1.2 (H6) writes them into
 ``build/handoff/``.
 
+Releases 1.3 and 1.4
+--------------------
+
+Release 1.3 gates the clocks of both levels, and release 1.4 makes a
+``POISON_CLEAR`` write set ``tracking_lost``. Both keep 1.2's die, signal
+pins, pin order, macro placement and spare cells, so the abstract's pins
+equal 1.2's (H7, H8). The slice's netlist and parasitics changed in 1.3 and
+are the same files in 1.4. In 1.4 integration must take again the top's
+netlist, GDS, parasitics and Liberty, the scan patterns of the twelve top
+chains, and the three mode constraints, each of which now ends with the
+derate of the slices' SRAMs. Software clears every set of every slice after
+an uncorrectable error, lets the host give up its device lines and then
+clears ``tracking_lost`` (Specification, Memories and ECC).
+
 Views
 -----
 
@@ -468,12 +482,10 @@ Estimates and open items
   name the SRAMs inside the slices' netlists, so a flat read takes them.
 - Power and IR drop are estimates too, because the register files' power is
   only what their Liberty and the stated macro power give.
-- Hold margins at the top are small. The worst is +6.0 ps at FF in sign-off
-  (S10) on ``host_req_data[46]``, and the flat timing of the assembly reads
-  +7.7 ps on the same path (F6). An earlier flat script counted the port
-  budgets from the mean clock arrival over the registers of both levels and
-  read -2.3 ps there (F5). The neighbour on the host link must hold its data
-  for the minimum delay of 0 from the top's mean arrival given above.
+- Hold margins at the top are small. The worst is +9.7 ps at FF in sign-off
+  (S46) on a scan input, ``scan_in[10]``, and the flat timing of the
+  assembly reads +9.9 ps (F16). The neighbour on the host link must hold its
+  data for the minimum delay of 0 from the top's mean arrival given above.
 - The timing models leave out the exceptions written with ``-to`` or
   ``-through`` (the bounds and hold cuts between ``clk`` and ``pclk``), so
   an arc between the clocks can be tighter than the constraints. The kit has

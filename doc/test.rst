@@ -195,7 +195,10 @@ specification. Each gate's test enable is ``scan_en``, so the gated flops
 stay on their chains and shift like the others. The chains keep 1.2's
 lengths (431 or 432 flops in the slice, 469 or 470 at the top). The top's
 chains of R14, the working build of 1.3, pass between ``clk`` and ``pclk``
-six times, so they hold 6 lockup latches (chains 0, 2, 5, 6, 7 and 8).
+six times, so they hold 6 lockup latches (chains 0, 2, 5, 6, 7 and 8). In
+release 1.4 the top was laid out again (R16, R17), and its chains hold 5
+(chains 0, 2, 5, 6 and 7). No chain ends on a flop that a flop of the other
+clock loads, such as a synchronizer's first stage.
 
 Shift procedure:
 

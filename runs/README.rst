@@ -895,6 +895,134 @@ estimate. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - F14
+     - assembly
+     - 3649d6f
+     - flat timing of R15 rebuilt from d09eed0, slice SRAMs derated 0.90 and 1.10
+     - +62.1
+     - 0
+     - +9.7
+     - n/a
+     - n/a
+     - n/a
+   * - S41
+     - top
+     - 6ea98c4
+     - whole sign-off of the re-laid top with 1.3's bench, stopped after ``crossings`` failed on chain 3's end
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 100,541
+   * - R16
+     - both
+     - 6ea98c4
+     - working layout: slice equal to R15, top synthesized and laid out again with the stitcher of bf16970
+     - +42.7 slice, +43.6 top
+     - 0
+     - +9.9 slice, +11.1 top
+     - 0
+     - 0
+     - 12,517 and 100,541
+   * - F15
+     - assembly
+     - 6ea98c4
+     - flat timing of R16, 3 modes at SS and FF, slice SRAMs derated 0.90 and 1.10
+     - +43.6
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - n/a
+   * - S42
+     - top
+     - 6ea98c4
+     - whole ``--record`` run of R16's top, every check passed but ``levels`` (no slice run in the build)
+     - +56.6 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - S43
+     - slice
+     - 6ea98c4
+     - whole ``--record`` run of R16's slice, SIGNOFF PASS, figures equal to S39's
+     - +53.2 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S44
+     - top
+     - 6ea98c4
+     - ``--only power,levels --record`` on R16 after S43: 149.86 mW, ``levels`` passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R17
+     - both
+     - 6ea98c4
+     - release run of 1.4 from a clean checkout of 901b0f7, every file equal to R16's
+     - +42.7 slice, +43.6 top
+     - 0
+     - +9.9 slice, +11.1 top
+     - 0
+     - 0
+     - 12,517 and 100,541
+   * - F16
+     - assembly
+     - 6ea98c4
+     - flat timing of R17, 3 modes at SS and FF, every kit macro derated twice the cells
+     - +43.6
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - n/a
+   * - S45
+     - slice
+     - 6ea98c4
+     - release run of 1.4, ``--release``, SIGNOFF PASS
+     - +53.2 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 12,517
+   * - S46
+     - top
+     - 6ea98c4
+     - release run of 1.4, ``--release``, SIGNOFF PASS
+     - +56.6 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 100,541
+   * - H8
+     - top
+     - 6ea98c4
+     - hand-off of R17, every read-back passes, LEF pins equal to 1.3's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+F14 to S44 are the working runs of release 1.4 and R17 to H8 its release run
+(``poison_clear.rst``, ``release.rst``). S41 stopped after ``crossings``
+failed on a chain that ended on a synchronizer's first stage, and with the
+bench of 1.3, which failed on the changed clear. S42 recorded the top's power
+and drop without the slices, since no slice run was in its build; S44 renewed
+the power, and S46 reads the drop with the slices in (2.104% against S42's
+2.058%).
 
 R1, R2, S2 and S3 ran the flow of commit 5172d15. In S2 and S3 every
 placement, routing, DRC, LVS, timing, power and IR-drop check passed (IR drop

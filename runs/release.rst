@@ -766,3 +766,111 @@ The first attempt at the release run of d09eed0 filled the disk during the
 top's sign-off, whose checks then stopped with errors, and was ended. It
 judged nothing of the release. The run above started again from an empty
 ``build/`` in a new clone, after the caches of older builds were removed.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of 1.3 and changes nothing else
+(``poison_clear.rst``). A ``POISON_CLEAR`` write sets ``tracking_lost``, since
+the host may still hold the line of the poisoned way that the clear rewrites,
+and flat timing and the hand-off's constraints derate the slices' SRAMs at
+0.90 and 1.10, as the slice's own constraints do. The slice's RTL did not
+change, and its layout is 1.3's byte for byte. The top was synthesized and
+laid out again, with 1.2's outline, macro places and pins and its 420 spares.
+``ID`` still reads 0x53460002, since the procedure after an uncorrectable
+error serves every release.
+
+Release 1.4 is commit 901b0f7. Its release run took one clean checkout of it,
+whose ``build/`` was an empty folder::
+
+    make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+    make handoff HANDOFF_RUN=H8 HANDOFF_PINS_REFERENCE=<1.3 build>/handoff/snoop_filter.lef
+    make handoff-test
+
+The reference abstract came from a clean checkout of d09eed0, whose layout
+(R15) and flat timing (F13) it rebuilt with the same figures.
+
+R17 is the release run's layout, F16 its flat timing, S45 and S46 its
+sign-off of the slice and the top, and H8 its hand-off. ``runs/signoff.csv``
+holds the top's figures of S42 and S44 and the slice's of S43, the
+``--record`` runs of the same layout on the working build (R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - S45
+     - ``snoop_slice``, ``--release``
+     - SIGNOFF PASS, 29 checks passed, ``record`` included
+   * - S46
+     - ``snoop_filter``, ``--release``
+     - SIGNOFF PASS, 30 checks passed, ``levels`` and ``record`` included
+   * - own checks
+     - in the same ``make signoff``
+     - all passed, and ``make signoff`` exited 0 after 48 minutes: scan shift
+       of all 72 chains, the four-state reset check on the RTL and the routed
+       netlists, the summed drop (1.756% VDD, 2.515% VSS), the floorplan and
+       scan check (26, 36 and 37 items met), the constraint checks of both
+       levels, and the flat timing F16 (+43.6 ps setup, +9.9 ps hold at FF),
+       whose macro derate check read 1.100 and 0.900 on all four kit macros
+   * - H8
+     - ``make handoff`` and ``handoff-test`` on that build
+     - every view read back; the abstract's 526 pins equal 1.3's by
+       ``HANDOFF_PINS_REFERENCE``, and the slice's abstract has 1.3's SHA-256
+       sum; each mode's constraints end with the slices' SRAM derate;
+       ``make handoff-test`` rejected 7 of 7 broken copies; the ``MANIFEST``
+       names commit 901b0f7 and run H8
+
+Every file of R17 from synthesis to the GDS has the same SHA-256 sum as
+R16's, and S45 and S46 read the figures of S43 and S44, so the record passed
+unchanged.
+
+Against release 1.3 (S39, S40, F13), from the same kind of run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3
+     - 1.4
+   * - setup at SS, slice / top / flat (ps)
+     - +53.2 / +82.5 / +62.1
+     - +53.2 / +56.6 / +43.6
+   * - hold at FF, slice / top / flat (ps)
+     - +9.1 / +8.8 / +9.7
+     - +9.1 / +9.7 / +9.9
+   * - shift setup, slice / top (ps)
+     - +3,610 / +2,683
+     - +3,610 / +2,705
+   * - gating checks at the top, setup at SS / hold at FF (ps)
+     - +208.1 / +103.3
+     - +203.3 / +95.5
+   * - total power at the workload, slice / top (mW)
+     - 31.91 / 149.86
+     - 31.91 / 149.86
+   * - top's cells at synthesis, placed (sign-off ``size``, ``placement``)
+     - 24,891 / 31,113
+     - 25,918 / 32,415
+   * - top's cell area (um2)
+     - 4,544.2
+     - 4,620.1
+   * - static drop at the top, VSS
+     - 2.102%
+     - 2.104%
+   * - top chains' lockup latches
+     - 6
+     - 5
+
+The changed RTL made the top's synthesis take another mapping as a whole:
+1,027 more cells for 0.2% more area at synthesis, and 1.7% more placed cell
+area.
+
+CI of 1.4
+~~~~~~~~~
+
+CI on a clean clone of 901b0f7 with an empty HOME passed 14 of 14 steps in
+23.1 minutes at ``CI_JOBS=3``, beside the release run. Alone on the machine
+at its default of 8 jobs, a second clean clone passed the same steps in
+13.0 minutes (778 s), apt included.
