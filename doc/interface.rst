@@ -477,7 +477,8 @@ Software reads it only in a read's completing cycle.
        write that the core domain takes sets ``tracking_lost``, whether or
        not the set holds a poisoned way, because the host may still hold the
        line that a poisoned way tracked, which its tag no longer names. A
-       read returns 0.
+       ``POISON_CLEAR`` written while BIST runs changes no array and may
+       spend an armed injection of its slice. A read returns 0.
    * - 0x20
      - ``BI_COUNT``
      - core
